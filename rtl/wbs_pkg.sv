@@ -1,0 +1,46 @@
+package wbs_pkg;
+
+  // sizing
+  localparam int DESCRIPTORS = 32;
+  localparam int DESC_W = $clog2(DESCRIPTORS);
+  localparam int BUF_AW = (DESCRIPTORS > 32) ? 7 : 6;
+  localparam int FLUSH_CAP = DESCRIPTORS * 3 / 4;
+  localparam int CREDIT_W = $clog2(DESCRIPTORS + 1);
+
+  // crossing FIFO and link
+  localparam int FIFO_BEATS = 16;
+  localparam int FIFO_LINES = FIFO_BEATS / 2;
+  localparam int PENDING_HOLD = 16;
+  localparam int LINK_CREDIT_MAX = 32;
+
+  // widths
+  localparam int CHANNELS = 4;
+  localparam int BANKS = 32;
+  localparam int ADDR_W = 40;
+  localparam int BEAT_W = 256;
+  localparam int LATENCY_W = 16;
+  localparam int RATE_W = 8;
+  localparam int SCAN_CHAINS = 16;
+
+  localparam bit CLASS_DEMAND = 1'b0;
+  localparam bit CLASS_FLUSH = 1'b1;
+
+  function automatic logic [1:0] channel_hash(input logic [ADDR_W-1:0] addr);
+    logic [1:0] fold;
+    fold = '0;
+    for (int k = 0; k < ADDR_W / 2; k++) begin
+      fold = fold ^ addr[2*k +: 2];
+    end
+    return fold;
+  endfunction
+
+  function automatic logic [4:0] bank_hash(input logic [ADDR_W-1:0] addr);
+    logic [4:0] fold;
+    fold = '0;
+    for (int k = 0; k < ADDR_W / 5; k++) begin
+      fold = fold ^ addr[5*k +: 5];
+    end
+    return fold;
+  endfunction
+
+endpackage
