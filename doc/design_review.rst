@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Findings R1 to R9 come
+from that review, and S1 to S6 from a second reading of the plan. Every
+finding below held for the plan and is fixed in the design as given in the
+Design specification and the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lookup issued after a line's beat 1 was accepted but before its
+       commit answers miss, and with no intake credit the line sits in the
+       skid buffer where every lookup misses it. The cache then reads stale
+       data from DRAM.
+     - high
+     - The top compares each lookup with the lines it holds (skid buffers,
+       and staging until commit) and answers from a snapshot. A match at the
+       top wins.
+     - testbench, run lookup_races
+   * - R2
+     - A descriptor freed at its last SRAM read leaves the line invisible
+       while it waits in the crossing FIFO, indefinitely if no link credit
+       comes.
+     - high
+     - The descriptor, slot and credit are freed only when the sent pointer
+       shows beat 1 has left the link. A newer copy shadows the issued one,
+       so at most one descriptor matches.
+     - testbench, run lookup_races
+   * - R3
+     - A merge searched before an issue of the same descriptor is written
+       into the slot after the drain has read it and the slot was freed, and
+       the merged line is lost. A lookup between the drain's two reads returns
+       a torn line.
+     - high
+     - A merge sets the merging flag at its decision, and the flag keeps the
+       descriptor from issue until the merged line is written. Issue wins a
+       tie in the same cycle.
+     - testbench, run merge_issue, and the pipeline model of the Protocol
+       model document
+   * - R4
+     - An 8-beat crossing FIFO covers only four lines of a loop of 9.3 to
+       11.7 ns and carries about 476 lines per 1000 ``ch_clk`` cycles (428 at
+       the worst phase) instead of 500.
+     - high
+     - The depth is derived from the loop. Six lines of room are needed, and
+       the FIFO has 16 beats.
+     - testbench, run workload (``link_lines_per_kcycle`` at least 495)
+   * - R5
+     - The bank idle report reflects an issue about 16 cycles late, so the
+       scheduler issues to the same bank again ahead of an older line for an
+       idle bank.
+     - medium
+     - A pending flag per bank, set at issue, holds the bank until its line
+       has left and the controller has had time to report.
+     - testbench, runs merge_issue and bank_pending
+   * - R6
+     - A cache reset alone clears the write pointer while the read pointer
+       is far ahead, so the link sees stale beats and resends old lines over
+       newer data in DRAM. A channel reset alone does the same the other way.
+     - high
+     - Neither pointer is reset by its own domain. Each side freezes and the
+       FIFO is cleared in a request and acknowledge handshake, and released
+       only when both sides are out of reset. The link's line register is
+       reset only by the channel reset.
+     - testbench, runs reset_cache, reset_channel and reset_apb, and the
+       message model of the Protocol model document
+   * - R7
+     - With the ``ch_clk`` scan muxes at the west end, ``ch_clk3`` would
+       travel about 1,040 um (about 475 ps at SS) before reaching its
+       partition.
+     - medium
+     - Each ``ch_clk`` mux stands in the south band beside its own pin, and
+       ``scan_clk`` is routed to it.
+     - placed top, floorplan check, and clock insertion per domain
+   * - R8
+     - An 18 um north band has about 792 east-west tracks on M2, M4 and M6
+       against about 960 nets at the cut above ``u_channel1``, which would
+       show only at top routing, after the partitions are hardened.
+     - high
+     - The band height comes from a track count (22 um for the nets, 26 um
+       with the clock trunk), and the outline became about 530 by 88 um.
+     - top global route, with zero overflow before the partition is signed
+       off
+   * - R9
+     - The ``cache_clk`` insertion split left 35 ps of margin, and at the
+       platform's default clock-wire estimate the top alone would take about
+       430 ps. A second claim, that the 500 ps output budgets fail, does not
+       hold, because port budgets count from the mean clock arrival at the
+       port registers.
+     - medium
+     - 200 ps target inside a partition, at most 330 ps in the top trunk and
+       tree, ``BUFx12`` trunk on M6 with a double-width rule and clock wires
+       estimated on that layer, port registers of each interface within 5% of
+       the period of their mean.
+     - partition clock-tree run, and the top clock-tree run
+   * - S1
+     - A flush copy of a line waits for credit while a newer demand copy of
+       the same line is accepted, and demand priority sends the newer copy
+       first. The older copy then merges over it and the newer data are lost.
+     - high
+     - Lines of one address on the two ports are granted in the order their
+       beat 1 was accepted, and flush first when accepted at the same edge.
+     - testbench, run merge_issue
+   * - S2
+     - A newer copy marks the issued copy shadowed at its allocation, and if
+       the cache pauses before its beat 1 a lookup finds neither copy and
+       answers miss.
+     - high
+     - The issued copy becomes shadowed at the newer copy's commit.
+     - testbench, run lookup_races
+   * - S3
+     - Two lines of one address arriving back to back both allocate, or a
+       channel reset makes a shadowed copy unissued again, so one address has
+       two unissued descriptors and a lookup or issue picks the wrong one.
+     - high
+     - The intake holds a line while staging holds an earlier line of its
+       address, a commit supersedes every other copy, and a channel reset
+       frees shadowed copies instead of reissuing them.
+     - testbench, runs merge_issue and reset_channel
+   * - S4
+     - A channel reset asserted asynchronously into running ``cache_clk``
+       logic can free a descriptor without returning its credit, or return
+       it twice, and zero-delay simulation does not show it.
+     - high
+     - Each side sees the other's reset through a two-flop synchronizer, so
+       assertion is synchronous. Pointers freeze first and are cleared only
+       inside the handshake.
+     - testbench, run reset_channel, and the clock-domain crossing check of
+       sign-off
+   * - S5
+     - Flush lines throttled to the rate floor fill every descriptor of a
+       channel, and demand write-backs then enter only as fast as flush lines
+       leave, which also stalls the demand port for the other channels.
+     - medium
+     - Flush lines may hold at most ``FLUSH_CAP`` (24 of 32) descriptors of a
+       channel, and the rest are kept for demand write-backs.
+     - testbench, run credits
+   * - S6
+     - The pending flag has no defined clearing event. Waiting for busy then
+       idle hangs a bank whose controller stays idle, and a fixed time from
+       issue lets a second write out while the first still waits for credit.
+     - high
+     - The controller must drop bank idle within 8 ``ch_clk`` cycles of a
+       line's last beat, and pending clears ``PENDING_HOLD`` cycles after the
+       cache side sees the line leave, and at a FIFO clear.
+     - testbench, run bank_pending
+
+The review also checked the following and found them sound: the lookup
+stage table (about 0.84 ns of slack to the E4 data register at SS), intake
+at one line per cycle, merges against lookups with consecutive writes, hold at
+the SRAM write port on the inverted clock, hold on the drain bus from the
+macro's clock to output, the lockup latches, the single release edge of the
+cache reset, partition area at 58%, pins per edge, the ``ch_`` output timing,
+the APB budgets, the hold-buffer share of scan (about 3% per partition and 5%
+at the top), and static drop from the macros.

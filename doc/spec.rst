@@ -1,0 +1,627 @@
+Design specification
+====================
+
+Reedling-WBS is the write-back scheduler of a server processor's memory-side
+cache. It takes dirty lines from the cache, holds them in a buffer for each
+of four DDR5 channels, and drains them to the four channel controllers,
+oldest first among the banks that each controller reports idle. A lookup port
+lets the cache read back a line that is still queued. The block is built in
+ASAP7 with the cache side at 900 MHz and is placed twice on the processor,
+once for each group of four channels. What is seen at its ports and registers
+is given in the Interface specification, and this document describes how the
+design meets it.
+
+Levels and units
+----------------
+
+There are two levels. ``wbs_channel`` is a hardened partition, placed four
+times as ``u_channel0`` to ``u_channel3``. ``wbs_top`` is the block, with the
+four partitions, sixteen buffer SRAMs and the top logic. Both read the sizing
+parameter ``DESCRIPTORS`` from the package ``wbs_pkg``, so the partition is
+placed with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - level
+     - unit
+     - function
+   * - top
+     - intake
+     - two ports (``wbd_`` demand, ``wbf_`` flush) with a skid buffer each,
+       channel hash, grant per channel, intake credits
+   * - top
+     - buffer (four)
+     - write staging of one channel and its four SRAM wrappers
+   * - top
+     - lookup
+     - request register, compare with the lines held at the top, broadcast
+       to the partitions, hit collection and response data path
+   * - top
+     - rate controller
+     - one update datapath visiting the four channels in turn
+   * - top
+     - register file
+     - APB4 slave and its crossings into ``cache_clk``
+   * - top
+     - clocking
+     - scan clock muxes, reset synchronizers and the cache reset pipeline
+   * - partition
+     - descriptor table
+     - ``DESCRIPTORS`` entries with a merge search port and a lookup search
+       port
+   * - partition
+     - scheduler
+     - age order, a pending flag per bank, flush and demand interleave
+   * - partition
+     - drain
+     - owner of the channel's SRAM read port, lookup reads before drain reads
+   * - partition
+     - crossing FIFO
+     - beats from ``cache_clk`` to ``ch_clk`` with Gray pointers, and the
+       reset handshake
+   * - partition
+     - channel link
+     - ``ch_clk`` side, credit counter, whole lines only
+   * - partition
+     - status crossings
+     - bank idle, read-latency reports, each side's reset state
+
+A descriptor holds valid, committed, merging, issued and shadowed flags, the
+line address, class, bank and age. Its index is its buffer slot. SRAMs, clock
+gates and synchronizers stand behind wrappers. Clock gates (``ICGx1`` with the
+test enable on ``scan_en``) load every wide data register, which are the skid
+buffers, the staging, the lookup snapshot, the FIFO storage and the link's
+line register.
+
+Sizing
+~~~~~~
+
+``DESCRIPTORS`` is 32, and 24 to 48 is accepted. At 32 or fewer, the buffer of
+a channel is four ``fakeregfile_64x64`` macros (64 words of 64 bits, 32
+lines). Above 32 it is four ``fakeregfile_128x64`` macros, and the buffer
+address grows to 7 bits. The estimates at the first synthesis are 24,000
+cells per partition and 17,000 at the top, or 113,000 in all. After that
+synthesis ``DESCRIPTORS`` is set to the value that comes nearest 24,000 cells
+per partition.
+
+Data flow and pipelines
+-----------------------
+
+Intake
+~~~~~~
+
+A line arrives as two 256-bit beats on one intake port. Each port's ready is a
+register, because the 500 ps port budgets leave no room for a path from an
+input to an output, so each port has a skid buffer. A complete line moves to
+the write staging of its channel (two lines, at the top beside the channel's
+SRAMs) when the grant rules of the Interface specification, section Channel
+grant and credits, allow it, and the request goes to the partition at the same
+edge. The top keeps one intake credit per free descriptor of each channel, and
+a flush cap, so a port stalls only on the channel of its line.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+The partition registers the request, searches its descriptors, and decides at
+the second edge whether the line merges into a queued descriptor of the same
+address or takes a free one. It then drives the SRAM write address and enable
+for two cycles, and the staging supplies the two beats. The descriptor commits
+at the fourth edge, and the top drops the line from its staging when it
+registers the commit. The edge-by-edge table is in the Interface
+specification, section Request pipeline.
+
+A merge sets the descriptor's merging flag at its decision, which keeps the
+descriptor from issue until the merged line is written. A merge decided
+before an issue is therefore never written after it. An allocation supersedes
+older descriptors of its address at its commit, not at its allocation, so an
+issued copy stays visible to lookup until the newer copy is whole. The hold
+rule at the intake keeps a second line of an address out of the request
+pipeline until the first has committed, so a search never misses a line that
+is still being written.
+
+Scheduler and drain
+~~~~~~~~~~~~~~~~~~~
+
+A descriptor passes through allocated, committed, issued and sent. Each
+cycle the scheduler issues at most one committed, unissued, not merging
+descriptor whose bank is idle and not pending. The class is chosen by an
+accumulator on the channel's flush rate, and the oldest eligible descriptor of
+that class is taken. An age matrix gives the allocation order. Issue sets the
+bank's pending flag. The controller's bank idle report comes back through
+the link and two synchronizers about 16 cycles after an issue, and without the
+flag the scheduler would issue to the same bank again before the report had
+changed.
+
+The drain reads beat 0 and beat 1 of each issued line on the SRAM read port,
+in issue order, and writes each beat into the crossing FIFO at the edge after
+the macro output is valid. The read data (``buf_rdata``) are launched by the
+macro's output register and carry no logic on the way into the FIFO. A
+lookup takes the read port for two cycles ahead of the drain. An issued line's
+slot is never written, so the delay changes no data.
+
+The descriptor, its slot and its intake credit are freed only when the
+synchronized sent pointer of the FIFO shows that beat 1 of the line has left
+on the link. A line thus stays visible to lookup until the controller holds
+it, including while it waits in the FIFO or in the link's line register for a
+credit.
+
+Crossing FIFO and link
+~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing FIFO holds ``FIFO_BEATS`` = 16 beats, written in ``cache_clk``
+and read in ``ch_clk``, with 5-bit binary and Gray pointers and two-flop
+synchronizers. The storage is flip-flops without reset, and each word is
+qualified by the pointers. Address and class are stored once per line. The
+channel side has two read pointers. The load pointer fills the link's line
+register, and the sent pointer advances by a line only when that line's beat
+1 has been sent. Only the sent pointer crosses to the cache side. The link
+starts a line only when its line register holds both beats and it has a
+credit, and it sends the beats in two consecutive cycles. The line register is
+refilled while the previous line is on the wires, which gives one line every
+two ``ch_clk`` cycles.
+
+The depth follows from the loop that the room for a line goes around. Room
+freed when the link sends a beat 1 must be seen by the cache side, used for an
+issue, filled by two SRAM reads, seen by the channel side, and sent again.
+With N lines of room the link can carry at most N lines per loop. The loop at
+the slow corner is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - step
+     - cycles
+     - fixed (ns)
+     - phase (ns)
+   * - issue and SRAM read, until beat 1 is written into the FIFO
+     - 3 ``cache_clk``
+     - 3.33
+     -
+   * - write-pointer synchronizer into ``ch_clk``
+     - 1 ``ch_clk``
+     - 1.25
+     - 0 to 1.25
+   * - two link cycles (beat 0 and beat 1)
+     - 2 ``ch_clk``
+     - 2.50
+     -
+   * - read-pointer synchronizer into ``cache_clk``, up to the next issue
+     - 2 ``cache_clk``
+     - 2.22
+     - 0 to 1.11
+   * - loop
+     -
+     - 9.30
+     - 0 to 2.36
+
+The loop is about 10.5 ns on average (half of each phase) and 11.7 ns at the
+worst phase. One line per two ``ch_clk`` cycles is one line per 2.5 ns, which
+needs 11.7 / 2.5 = 4.7 lines of room. Five lines (12.5 ns) would leave 0.8 ns,
+less than the 2.2 ns by which one lookup's two reads can delay the drain. Six
+lines (15 ns) leave 3.3 ns, so the FIFO needs at least 12 beats. It has 16, so
+that the Gray pointers wrap with a power-of-two depth. The four beats above
+the minimum cost about 1,100 flip-flops per partition. An 8-beat FIFO would
+give only about 476 lines per 1000 ``ch_clk`` cycles on average, and 428 at
+the worst phase.
+
+Lookup stages
+~~~~~~~~~~~~~
+
+A lookup has a fixed latency, because the cache's miss pipeline holds each
+read for exactly that long. The request register at the top (E0) drives the
+address to all four partitions and the request to the owning one. The
+partition registers it (E1), compares it with every descriptor and encodes
+the hit in one cycle (E2), and on a hit drives the read address of beat 0. At
+E3 the macro samples that address and the top registers the hit. Data
+registers near the buffer (E4) and near the pins (E5, E6) carry the beats to
+the response port. Both partition crossings are registered on both sides,
+and neither can be pipelined away. In the same cycle as the partition search,
+the top compares the address with the lines it still holds (skid buffers and
+staging) and takes a snapshot of a match at E1. A match at the top is newer
+and wins.
+
+The macro read into the E4 register has about 0.84 ns of slack at the slow
+corner. That figure rests on the macro's typical-only timing model (218 ps
+clock to output) and is an estimate.
+
+Rate control
+~~~~~~~~~~~~
+
+The rate controller at the west end keeps one flush rate per channel and
+drives it to the partition's scheduler. Each partition sends its latest read-
+latency report, and one update datapath visits the channels in turn and
+adjusts each rate, between a floor and a ceiling, so that the channel's read
+latency approaches its target. The register file holds the targets, gains,
+floors and ceilings in ``apb_clk`` with working copies in ``cache_clk``, and
+reads the rates, latencies and line counters by snapshot. The arithmetic is
+given in the Interface specification, section Rate controller.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - clock
+     - period
+     - source and pin
+     - drives
+   * - ``cache_clk``
+     - 1.111 ns
+     - cache, west end
+     - top and the intake side of every partition
+   * - ``ch_clk0`` to ``ch_clk3``
+     - 1.25 ns
+     - channel controller, south edge beneath its partition
+     - the partition's ``ch_clk``
+   * - ``apb_clk``
+     - 10 ns
+     - control fabric, west end
+     - register file
+   * - ``scan_clk``
+     - 10 ns
+     - west end
+     - everything, in shift mode only
+
+The four functional clocks are asynchronous to each other. The modes are
+``func`` and ``shift``. Each functional clock input of the top passes a scan
+clock mux, placed beside its pin, that selects ``scan_clk`` when
+``scan_mode`` is 1. The muxes of ``cache_clk`` and ``apb_clk`` stand at the
+west end. Each ``ch_clk`` mux stands in the south band beneath its partition,
+and ``scan_clk`` is routed to it. A partition therefore has the clock ports
+``cache_clk`` and ``ch_clk`` only, and its shift-mode constraints create
+``scan_clk`` on both.
+
+Resets
+~~~~~~
+
+Flip-flops use synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. Each domain has a reset input, asserted at once and
+released through a two-stage synchronizer in the domain's clock, which
+``scan_mode`` holds inactive. The cache reset is synchronized once at the
+top and reaches the top logic and each partition through register pipelines
+of equal depth, so every ``cache_clk`` register leaves reset at the same edge.
+Each ``ch_rst_nK`` is synchronized at the top in the muxed ``ch_clkK``, in the
+south band, and goes to its partition. The outcome of each reset alone is
+given in the Interface specification, section Resets.
+
+The crossing FIFO survives a reset of either side. The partition's resets
+arrive synchronized to their clocks, and each side sees the other side's
+reset state through a plain two-flop synchronizer, so assertion is
+synchronous on the side that keeps running. Neither pointer is reset directly
+by its domain's reset. Each is frozen first and cleared only inside a
+handshake of a request (``creq``, from the cache side) and an acknowledge
+(``hack``, from the channel side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - cache side
+     - action
+     - leaves when
+   * - RUN
+     - normal operation
+     - the cache reset is asserted, or the channel side is seen in reset
+   * - REQ
+     - ``creq`` = 1, no FIFO writes, no issue, the synchronized read pointer
+       is ignored
+     - ``hack`` = 1 is seen
+   * - CLEARED
+     - clears the write pointer, the reserved room and the issue order,
+       abandons a drain in progress, reverts every issued descriptor
+       (shadowed ones are freed, others become unissued and keep their age),
+       and clears every pending flag
+     - after at least 3 cycles, once neither the cache reset nor the channel
+       side's is seen
+   * - DONE
+     - ``creq`` = 0
+     - ``hack`` = 0 is seen
+
+On the channel side, ``creq`` = 1 stops reading, clears the read pointers and
+a half-filled line register, and raises ``hack``. ``creq`` = 0 lowers ``hack``,
+and reading resumes once the channel is out of reset. ``ch_rst_n`` resets the
+line register, output register, credit counter and port registers, and holds
+``hack`` at 0, so a channel reset completes the handshake after it ends. A
+full line register is still sent whole during a cache reset, but its sending
+no longer moves the cleared sent pointer. A line is never torn by a cache
+reset, and descriptors are held until their line has left, so the lines that a
+channel reset empties from the FIFO are issued again after it.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - crossing
+     - direction
+     - method
+   * - FIFO write pointer
+     - ``cache_clk`` to ``ch_clk``
+     - Gray code, two flip-flops per bit
+   * - FIFO sent pointer
+     - ``ch_clk`` to ``cache_clk``
+     - Gray code, two flip-flops per bit
+   * - FIFO storage
+     - ``cache_clk`` to ``ch_clk``
+     - held words qualified by the pointers
+   * - bank idle
+     - ``ch_clk`` to ``cache_clk``
+     - one synchronizer per bit, each bit a level
+   * - read-latency report
+     - ``ch_clk`` to ``cache_clk``
+     - held value with a toggle handshake
+   * - configuration registers
+     - ``apb_clk`` to ``cache_clk``
+     - held values with a toggle handshake
+   * - counter snapshots
+     - ``cache_clk`` to ``apb_clk``
+     - request and acknowledge
+   * - reset states, ``creq`` and ``hack``
+     - both ways
+     - one synchronizer each
+
+Each crossing is constrained by ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never by a clock group, so that a path that misses
+its synchronizer is still timed.
+
+Hold plan
+---------
+
+Hold is closed by design first and by buffers last. The SRAM write port is
+clocked by the inverted ``cache_clk``, so the write data, mask, address and
+enable have half a period (555 ps) of hold margin against the macro's 50 ps
+hold at every corner, and half a period of setup. The read port runs on the
+rising edge. Its address and enable come from partition registers and are the
+only SRAM inputs expected to need delay cells. The drain bus is launched by
+the macro's 218 ps clock to output, which covers the hold of the FIFO storage
+(both macro figures rest on the typical-only model and are estimates). Every
+partition crossing is registered on both sides, and the top clocks its
+boundary registers at the partitions' mean ``cache_clk`` arrival.
+
+The hold-buffer share is the area of buffers and delay cells inserted for
+hold over the level's cell area. Its limit is 8% in each partition and 10% at
+the top, at SS, TT and FF in both modes. The scan shift paths are expected to
+need about 3% in a partition and 5% at the top, which leaves about 5% at each
+level for functional hold. The project's own script counts the share at
+each level and corner.
+
+Scan
+----
+
+The design has full scan with SDFH flip-flops and ``ICGx1`` clock gates whose
+test enable is ``scan_en``. Both levels have the ports ``scan_mode``,
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The top has 16 chains,
+and each passes through a segment of every partition. In the RTL
+``scan_out`` is 0, and the chains are stitched in the layout.
+
+In shift mode every domain runs on ``scan_clk``, but the trees of the top and
+the partitions keep their different insertion delays. A chain segment stays on
+one clock tree. Wherever a chain passes from one tree to another (top and
+partition, or ``cache_clk`` and ``ch_clk``), a lockup latch clocked by the
+launching tree holds the bit for half a cycle. No chain ends on the first
+stage of a synchronizer. The partition's timing views are written without case
+analysis on ``scan_en``, so both its functional and its scan arcs reach the
+top.
+
+Floorplan
+---------
+
+The outline is a 6:1 strip between the cache slice row to the north and the
+memory controller row to the south. The four partitions sit in a row, each
+above its controller, with the buffers and the top logic between them. All
+sizes below are first estimates and are recomputed from the first synthesis.
+
+Partition
+~~~~~~~~~
+
+ASAP7 cells are 0.27 um high. A scan flip-flop is about 0.36 um² and a small
+gate about 0.06 um². At an assumed average of 0.145 um² a cell, 24,000 cells
+take about 3,500 um². At the starting utilization of 58% the partition needs
+about 6,000 um², which is about 100 um wide and 60 um high. The height is set
+by the buffer beside it, whose macro column is 56 um high. A 2x2 block of
+``fakeregfile_128x64`` (used above 32 descriptors) is 67 um high and would set
+the partition height instead.
+
+The partition routes on M1 to M6, and the top on M1 to M7. M8 and M9 carry
+power only. The partition's pins are on three edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - north
+     - ``in_``, ``lk_``, ``rate_``, ``cache_clk``, ``cache_rst_n``, scan
+   * - buffer edge
+     - ``buf_`` (east in ``u_channel0`` and ``u_channel2``, west in the
+       mirrored ``u_channel1`` and ``u_channel3``)
+   * - south
+     - ``ch_``, ``ch_clk``, ``ch_rst_n``
+
+Buffers
+~~~~~~~
+
+A ``fakeregfile_64x64`` is 8.36 um wide and 28 um high, with every signal pin
+on its west edge on M4 and its supply pins on M4. A channel's four macros form
+a 2x2 block of 16.7 by 56 um, whose pins face its partition. The region
+between ``u_channel0`` and ``u_channel1`` holds the blocks of channels 0 and 1
+(33.4 um of macros), with the channel between the two columns of each block
+for the pins of the far column, a halo on each side, and the staging logic.
+It is 50 um wide. The same holds between ``u_channel2`` and ``u_channel3``.
+
+North band
+~~~~~~~~~~
+
+A north band runs the full length above the partitions and buffers. It holds
+the intake, lookup and response logic at its centre below their pins, and
+carries every east-west net of the top, because the partitions own M1 to M6
+beneath it and M6 is the last horizontal layer the top may route. Its height
+comes from a track count at the busiest cut, above ``u_channel1``, where about
+960 nets cross (both intake data buses, the lookup response, the requests,
+the rate links and scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - layer
+     - pitch
+     - east-west tracks per um of height
+   * - M2
+     - 7 tracks per 0.27 um row
+     - 22.2 (six of the seven, one lies on the rail)
+   * - M4
+     - 0.048 um
+     - 20.8
+   * - M6
+     - 0.064 um
+     - 15.6
+   * - total
+     -
+     - 58.6, or 44 at 75% use
+
+The 960 nets need 960 / 44 = 22 um. The ``cache_clk`` trunk (double width on
+M6) and the repeater rows bring the band to 26 um.
+
+Outline
+~~~~~~~
+
+From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - region
+     - width (um)
+     - contents
+   * - west end
+     - 14
+     - APB pins, ``cache_clk``, ``apb_clk``, ``scan_clk``, scan and reset
+       pins, register file, rate controller, the ``cache_clk`` and ``apb_clk``
+       muxes
+   * - P0
+     - 100
+     - ``u_channel0``, R0
+   * - B0, B1
+     - 50
+     - buffers of channels 0 and 1
+   * - P1
+     - 100
+     - ``u_channel1``, mirrored (MY) so that its buffer edge faces B1
+   * - channel
+     - 12
+     - plain channel, the most that the floorplan allows
+   * - P2, B2, B3, P3
+     - 100, 50, 100
+     - as P0, B0 and B1, P1
+
+The regions add up to 526 um, and 2 um at each end give 530 um. The height is
+the north band (26 um), the partitions (60 um) and a south band of seven rows
+(about 2 um) for the top's port buffers of the channel ports, or 88 um. The
+strip is therefore about 530 by 88 um (6.0 to 1).
+
+Pins
+~~~~
+
+North pins keep the cache's order, west to east: ``wbd_``, ``wbf_``, the
+``lkp_`` request and ``lkp_rsp_``, centred on the strip. These are about 900
+pins, which take about 90 um at two M5 pitches each. Each channel port
+(``chK_``, about 350 pins), its ``ch_clkK`` and ``ch_rst_nK`` stand on the south
+edge beneath partition K. The APB port, the other clocks, the other resets and
+scan are at the west end.
+
+Clock plan
+----------
+
+``cache_clk`` runs from its west pin along a dedicated trunk in the north band
+to the centre of the strip, then as an H-tree to the two buffer pairs and on
+to the four partition pins, so all four are at an equal wire length of about
+450 um. The trunk uses ``BUFx12`` on M6 with a double-width rule, and the flow
+estimates clock wires on that layer rather than at the platform's default,
+which would give about 430 ps for the top alone. At about 0.6 ps/um at SS the
+wire and its repeaters take about 270 ps, and the mux and root buffer about 40
+ps, so a partition pin is reached about 310 ps after the block's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ``cache_clk`` insertion delay at SS
+     - estimate (ps)
+     - budget (ps)
+     - limit (ps)
+   * - top trunk and tree, to a partition pin
+     - 310
+     - 330
+     -
+   * - inside a partition
+     -
+     - 200
+     - 350
+   * - block pin to a partition flip-flop
+     -
+     - 530
+     - 595
+
+The budget of 200 ps inside a partition is a design target below the
+partition's own limit of 350 ps, and the split leaves 65 ps of margin within
+the 595 ps limit. The skew limits are
+80 ps per domain inside a partition and 100 ps for ``cache_clk`` through the
+hierarchy. Port budgets count from the mean clock arrival at the port
+registers, so the port registers of each interface are clocked within 5% of
+the period of their mean (56 ps for ``cache_clk``, 62 ps for
+``ch_clk``). Each ``ch_clkK`` enters beneath its partition and passes only its
+mux in the south band, and ``apb_clk`` stays at the west end.
+
+Power grid
+----------
+
+The partition grid has M1 rails and M5 and M6 straps, with its supply pins on
+M6. The top grid adds M7, M8 and M9 straps over the whole strip, and M5
+straps reach the M4 supply pins of the SRAMs. Power enters on M9 at points
+50 um apart along each strap.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition takes 0.5% from its M6 pins to its cells, and
+the top 2.5% from the M9 entry points to the partition pins and the SRAMs.
+The SRAMs are assumed to draw 1.2 mW each at full rate, or 19.2 mW for the
+sixteen of a block. Because the partition is small and close under the top's
+straps, most of the drop is given to the top, where the current of all four
+partitions and the SRAMs flows.
+
+Cell budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - partition
+     - top
+   * - starting utilization
+     - 58%
+     -
+   * - hold buffers and delay cells, share of cell area
+     - at most 8%
+     - at most 10%
+   * - SLVT cells, share of cells
+     - at most 28%
+     - at most 28%
+   * - plain channel between partitions
+     -
+     - at most 12 um
+
+Synthesis maps to LVT, RVT and SLVT cells, and SLVT is meant for the few
+paths that need it (the descriptor compare and hit encode, and the scheduler's
+pick). The project's own scripts count the SLVT share, the hold-buffer share,
+utilization and channel widths at each level.
