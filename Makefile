@@ -1,0 +1,82 @@
+BUILD_DIR ?= build
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= rtl/wbs_pkg.sv $(filter-out rtl/wbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHANNEL_SDC ?= constraints/wbs_channel.func.sdc
+TOP_SDC ?= constraints/wbs_top.func.sdc
+TOP_MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
+
+CHANNEL_DIR := $(BUILD_DIR)/wbs_channel
+TOP_DIR := $(BUILD_DIR)/wbs_top
+
+include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+
+.PHONY: synth-channel synth-top floorplan-channel place-channel ci-flow eqcheck-channel \
+        early-channel early-top check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+synth-channel: $(CHANNEL_DIR)/synth/wbs_channel.v
+synth-top: $(TOP_DIR)/synth/wbs_top.v
+floorplan-channel: $(CHANNEL_DIR)/floorplan.odb
+place-channel: $(CHANNEL_DIR)/place.odb $(CHANNEL_DIR)/place.png
+ci-flow: $(CHANNEL_DIR)/place.odb
+
+# stage hashes: a stage reruns when the content of its inputs changes, not their dates
+%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) && echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# synthesis
+$(CHANNEL_DIR)/synth.hash: $(RTL_FILES) $(CHANNEL_SDC) tools/synth.tcl
+$(CHANNEL_DIR)/synth.hash: SETTINGS = $(SLOW_LIBS)
+$(CHANNEL_DIR)/synth/wbs_channel.v: $(CHANNEL_DIR)/synth.hash
+	$(call synthesize,wbs_channel,$(CHANNEL_SDC),$(@D),,)
+
+$(TOP_DIR)/synth.hash: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl
+$(TOP_DIR)/synth.hash: SETTINGS = $(SLOW_LIBS) $(TOP_MACRO_LIBS) wbs_channel
+$(TOP_DIR)/synth/wbs_top.v: $(TOP_DIR)/synth.hash
+	$(call synthesize,wbs_top,$(TOP_SDC),$(@D),wbs_channel,$(TOP_MACRO_LIBS))
+
+# partition layout
+CHANNEL_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/wbs_channel/setup.tcl
+
+$(CHANNEL_DIR)/floorplan.hash: $(CHANNEL_DIR)/synth/wbs_channel.v $(CHANNEL_FLOW) \
+  flow/common/scan.tcl flow/wbs_channel/floorplan.tcl
+$(CHANNEL_DIR)/floorplan.odb: $(CHANNEL_DIR)/floorplan.hash
+	$(call layout,flow/wbs_channel/floorplan.tcl,$(@D),$(@D)/floorplan.log,NETLIST=$(CHANNEL_DIR)/synth/wbs_channel.v)
+
+$(CHANNEL_DIR)/pdn.hash: $(CHANNEL_DIR)/floorplan.odb $(CHANNEL_FLOW) flow/wbs_channel/pdn.tcl
+$(CHANNEL_DIR)/pdn.odb: $(CHANNEL_DIR)/pdn.hash
+	$(call layout,flow/wbs_channel/pdn.tcl,$(@D),$(@D)/pdn.log)
+
+$(CHANNEL_DIR)/place.hash: $(CHANNEL_DIR)/pdn.odb $(CHANNEL_FLOW) $(CHANNEL_SDC) \
+  flow/common/rc.tcl flow/common/checks.tcl flow/common/timing.tcl flow/wbs_channel/place.tcl
+$(CHANNEL_DIR)/place.odb: $(CHANNEL_DIR)/place.hash
+	$(call layout,flow/wbs_channel/place.tcl,$(@D),$(@D)/place.log,SDC_FILE=$(CHANNEL_SDC))
+	@grep -h -e '^worst' -e '^tns' $(@D)/place.timing.rpt
+
+%.png: %.odb flow/common/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$*.def IMAGE_FILE=$@ \
+	  openroad -exit -no_init flow/common/picture.tcl > $*.picture.log 2>&1 || { tail -n 20 $*.picture.log; exit 1; }
+
+# checks
+eqcheck-channel: $(CHANNEL_DIR)/place.odb
+	$(call prove,wbs_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,$(CHANNEL_DIR)/equivalence,cache_clk ch_clk)
+
+check-floorplan: $(CHANNEL_DIR)/place.odb
+	@for stage in floorplan place; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(CHANNEL_DIR)/$$stage.def \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHANNEL_DIR)/check_$$stage.log 2>&1; \
+	  status=$$?; grep -h -e '^MISS' -e '^check_floorplan' -e 'Error' $(CHANNEL_DIR)/check_$$stage.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+early-channel: $(CHANNEL_DIR)/place.odb
+	signoff run signoff/wbs_channel.toml --early $(CHANNEL_DIR)/place.def
+
+early-top: $(TOP_DIR)/synth/wbs_top.v
+	signoff run signoff/wbs_top.toml --early $<
