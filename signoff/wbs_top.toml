@@ -1,0 +1,31 @@
+include = "signoff/wbs_top.limits.toml"
+design = "designs/wbs_top.json"
+
+[files]
+synth = "build/wbs_top/synth/wbs_top.v"
+def = "build/wbs_top/final.def"
+gds = "build/wbs_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wbs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbs_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; functional mode holds scan_en low"
+
+[[macro]]
+name = "wbs_channel"
+lef = "build/wbs_channel/views/wbs_channel.lef"
+gds = "build/wbs_channel/final.gds"
+lib = { slow = "build/wbs_channel/views/wbs_channel_SS.lib", typical = "build/wbs_channel/views/wbs_channel_TT.lib", fast = "build/wbs_channel/views/wbs_channel_FF.lib" }
