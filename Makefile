@@ -13,8 +13,9 @@ TOP_DIR := $(BUILD_DIR)/wbs_top
 include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
+include flow/wbs_top/wbs_top.mk
 
-.PHONY: synth-channel synth-top floorplan-channel place-channel ci-flow eqcheck-channel \
+.PHONY: synth-channel synth-top floorplan-channel place-channel ci-flow equivalence-channel \
         early-channel early-top check-floorplan FORCE
 .DELETE_ON_ERROR:
 
@@ -64,7 +65,7 @@ $(CHANNEL_DIR)/place.odb: $(CHANNEL_DIR)/place.hash
 	  openroad -exit -no_init flow/common/picture.tcl > $*.picture.log 2>&1 || { tail -n 20 $*.picture.log; exit 1; }
 
 # checks
-eqcheck-channel: $(CHANNEL_DIR)/place.odb
+equivalence-channel: $(CHANNEL_DIR)/place.odb
 	$(call prove,wbs_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,$(CHANNEL_DIR)/equivalence,cache_clk ch_clk)
 
 check-floorplan: $(CHANNEL_DIR)/place.odb

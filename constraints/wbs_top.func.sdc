@@ -23,6 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # scan_mode selects the functional clocks at every mux and scan_en is low; the shift mode has its own file
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low outside scan shift, as the integration notes require
+set_case_analysis 0 [get_ports scan_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -66,7 +68,13 @@ set_output_delay {*}$cache_side -max 500 [get_ports scan_out*]
 set_output_delay {*}$cache_side -min 0 [get_ports scan_out*]
 
 # raw resets
-# each is asserted asynchronously and released through a two-flop synchronizer in its own clock, so only a bound is kept
+# each is asserted asynchronously and released through a two-flop synchronizer in its own clock, so only a bound is
+# kept; the zero input delay in its own clock gives the bound a start point
+set_input_delay -clock cache_clk 0 [get_ports cache_rst_n]
+foreach channel {0 1 2 3} {
+  set_input_delay -clock ch_clk$channel 0 [get_ports ch_rst_n$channel]
+}
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3}]
 set_false_path -hold -from [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]

@@ -36,3 +36,8 @@ set_input_delay {*}$scan_side -max 500 $data_inputs
 set_input_delay {*}$scan_side -min 0 $data_inputs
 set_output_delay {*}$scan_side -max 500 $data_outputs
 set_output_delay {*}$scan_side -min 0 $data_outputs
+
+# functional clocks and raw resets reach only their deselected muxes and the synchronizers that scan_mode holds off
+set idle_inputs [get_ports {cache_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3 apb_clk cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3 apb_rst_n}]
+set_input_delay {*}$scan_side -max 500 $idle_inputs
+set_input_delay {*}$scan_side -min 0 $idle_inputs

@@ -29,3 +29,20 @@ name = "wbs_channel"
 lef = "build/wbs_channel/views/wbs_channel.lef"
 gds = "build/wbs_channel/final.gds"
 lib = { slow = "build/wbs_channel/views/wbs_channel_SS.lib", typical = "build/wbs_channel/views/wbs_channel_TT.lib", fast = "build/wbs_channel/views/wbs_channel_FF.lib" }
+
+# ports that the specification gives no budget (scan, clocks and resets), and every port in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

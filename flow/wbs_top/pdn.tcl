@@ -1,0 +1,46 @@
+source flow/wbs_top/setup.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+load_stage floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top cells: M1 rails, M5 and M6 straps as in the partition, then M7 to M9 over the whole strip
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default via arrays between M6 and M7 and between M8 and M9 break the
+# cut spacing rules, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -macro -cells $partition -name partitions -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# buffer macros: M5 straps across their M4 supply pins
+# The grid's halo is half that of the rows, so the core straps still reach the rails beside each macro.
+define_pdn_grid -macro -cells $buffer_macro -name buffers -voltage_domains CORE -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage pdn

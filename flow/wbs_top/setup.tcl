@@ -1,0 +1,60 @@
+set design wbs_top
+set partition wbs_channel
+set buffer_macro fakeregfile_64x64
+set macro_lefs [list $::env(PLATFORM_DIR)/lef/$buffer_macro.lef $::env(PARTITION_LEF)]
+set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/$buffer_macro.lib $::env(PARTITION_LIB)]
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 2.16
+set west_end 14.0
+set plain_channel 12.0
+set south_rows 8
+set tap_distance 25
+
+# buffer pair, west to east: partition edge, near column, pin channel, far column, gap, and mirrored
+set partition_gap 4.32
+set pin_channel 3.24
+set pair_gap 2.16
+set macro_halo 1.08
+
+# North band: the first placement put 2,000 nets across the cut above
+# u_channel1, not the 960 first estimated, because both ports' lines go to
+# both buffer pairs. They are given 75% of the M2, M4 and M6 tracks, and the
+# cache_clk trunk with its repeaters another 4 um.
+set band_nets 2000
+set band_track_use 0.75
+set band_layers {M2 M4 M6}
+set clock_trunk_height 4.0
+
+# The register file and rate controller are fenced at the west end. The
+# staging is left to the placer: fenced beside its macros, it overfilled the
+# band above them.
+set west_end_cells {u_control.*}
+
+# pins
+set north_layer M5
+set south_layer M5
+set west_layer M4
+set north_pin_pitch 0.192
+set north_order {
+  wbd_valid wbd_ready wbd_last wbd_addr* wbd_data*
+  wbf_valid wbf_ready wbf_last wbf_addr* wbf_data*
+  lkp_valid lkp_ready lkp_addr*
+  lkp_rsp_valid lkp_rsp_hit lkp_rsp_last lkp_rsp_data*
+}
+set west_order {
+  cache_clk cache_rst_n scan_clk scan_mode scan_en scan_in* scan_out*
+  apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*
+  apb_prdata* apb_pready apb_pslverr
+}
+set scan_enable scan_en
+
+# power grid
+set supply_pin_layer M9
+
+# placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_layer M6
+set place_density 0.60
