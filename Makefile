@@ -3,6 +3,8 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES ?= rtl/wbs_pkg.sv $(filter-out rtl/wbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the partition's own sources, as its design description lists them
+CHANNEL_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/wbs_channel.json'))['files']))")
 CHANNEL_SDC ?= constraints/wbs_channel.func.sdc
 TOP_SDC ?= constraints/wbs_top.func.sdc
 TOP_MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
@@ -32,8 +34,9 @@ ci-flow: $(CHANNEL_DIR)/place.odb
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # synthesis
-$(CHANNEL_DIR)/synth.hash: $(RTL_FILES) $(CHANNEL_SDC) tools/synth.tcl
+$(CHANNEL_DIR)/synth.hash: $(CHANNEL_RTL_FILES) $(CHANNEL_SDC) tools/synth.tcl
 $(CHANNEL_DIR)/synth.hash: SETTINGS = $(SLOW_LIBS)
+$(CHANNEL_DIR)/synth/wbs_channel.v: RTL_FILES = $(CHANNEL_RTL_FILES)
 $(CHANNEL_DIR)/synth/wbs_channel.v: $(CHANNEL_DIR)/synth.hash
 	$(call synthesize,wbs_channel,$(CHANNEL_SDC),$(@D),,)
 
@@ -65,6 +68,7 @@ $(CHANNEL_DIR)/place.odb: $(CHANNEL_DIR)/place.hash
 	  openroad -exit -no_init flow/common/picture.tcl > $*.picture.log 2>&1 || { tail -n 20 $*.picture.log; exit 1; }
 
 # checks
+equivalence-channel: RTL_FILES = $(CHANNEL_RTL_FILES)
 equivalence-channel: $(CHANNEL_DIR)/place.odb
 	$(call prove,wbs_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,$(CHANNEL_DIR)/equivalence,cache_clk ch_clk)
 
@@ -81,3 +85,10 @@ early-channel: $(CHANNEL_DIR)/place.odb
 
 early-top: $(TOP_DIR)/synth/wbs_top.v
 	signoff run signoff/wbs_top.toml --early $<
+
+# small pictures for the run records, reduced to a few colours
+runs/%_place.png: $(BUILD_DIR)/%/place.png
+	convert $< -colors 16 -define png:compression-level=9 $@
+
+pictures: runs/wbs_channel_place.png runs/wbs_top_place.png
+.PHONY: pictures

@@ -61,9 +61,13 @@ set_output_delay {*}$cache_side -min 0 [get_ports scan_out*]
 
 # crossings between cache_clk and ch_clk
 # every such path ends on a two-flop synchronizer or on a crossing FIFO word that is read only after its
-# Gray write pointer has passed a synchronizer, so the bound is kept below the shorter period and hold is not checked
+# Gray write pointer has passed a synchronizer, so each direction is bounded below the shorter period and
+# has no hold check
+# write pointer, FIFO words, reset request and report acknowledge
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cache_clk] -to [get_clocks ch_clk]
+# held or Gray coded, synchronized before use
 set_false_path -hold -from [get_clocks cache_clk] -to [get_clocks ch_clk]
-# the read pointer, the reset states, the latency report and its acknowledge cross back the same way
+# sent pointer, reset states, bank idle and the latency report
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ch_clk] -to [get_clocks cache_clk]
+# held or Gray coded, synchronized before use
 set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks cache_clk]

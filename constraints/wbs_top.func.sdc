@@ -75,15 +75,24 @@ foreach channel {0 1 2 3} {
   set_input_delay -clock ch_clk$channel 0 [get_ports ch_rst_n$channel]
 }
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3}]
-set_false_path -hold -from [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3}]
+set fast_resets [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3}]
+# reset assertion bound, one cycle of the faster clocks
+set_max_delay -ignore_clock_latency 1000 -from $fast_resets
+# release is resynchronized, so no hold check
+set_false_path -hold -from $fast_resets
+# register file reset bound, one apb_clk cycle
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
+# release is resynchronized, so no hold check
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # crossings between apb_clk and cache_clk in the register file
-# configuration words and counter snapshots are held while a synchronized toggle qualifies them, so they
-# are bounded by the shorter period and hold is not checked
+# configuration words and counter snapshots are held while a synchronized toggle qualifies them, so each
+# direction is bounded by the shorter period and has no hold check
+# configuration push and snapshot request
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to [get_clocks cache_clk]
+# held configuration, toggle qualified
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks cache_clk]
+# snapshot data and acknowledge back
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cache_clk] -to [get_clocks apb_clk]
+# held snapshot, toggle qualified
 set_false_path -hold -from [get_clocks cache_clk] -to [get_clocks apb_clk]

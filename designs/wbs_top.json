@@ -127,7 +127,7 @@
  "spec": "doc/interface.rst",
  "model": "tb/wbs_ref_model.sv",
  "macros": [
-  "fakeregfile_64x64",
+  "fakeregfile_128x64",
   "wbs_channel"
  ],
  "platform": "asap7",

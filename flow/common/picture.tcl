@@ -1,4 +1,4 @@
 set macro_lefs {}
 source flow/common/lef.tcl
 read_def $::env(DEF_FILE)
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+save_image -width 700 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE_FILE)
