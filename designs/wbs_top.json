@@ -121,7 +121,8 @@
    "+test=bank_pending",
    "+test=apb_regs",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/interface.rst",

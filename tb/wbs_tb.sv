@@ -1,0 +1,1750 @@
+`timescale 1ns/1ps
+
+module wbs_tb;
+  import wbs_ref_model_pkg::*;
+
+  // edges of the port's own clock, counted from the raw reset edge. After an assertion a
+  // port may still react at edges 1 to N. The cache reset reaches the ready registers
+  // through the two-stage reset pipeline, so they may stay 1 for three edges.
+  localparam int CACHE_ASSERT_EDGES = 3;
+  localparam int CH_ASSERT_EDGES = 1;
+  localparam int APB_ASSERT_EDGES = 1;
+
+  // first edge after the release at which the port accepts
+  localparam int CACHE_RELEASE_EDGES = 6;
+  localparam int CH_RELEASE_EDGES = 3;
+  localparam int APB_RELEASE_EDGES = 3;
+
+  localparam int INTAKE_GOAL = 990;
+  localparam int LINK_GOAL = 495;
+  localparam int DEMAND_LINK_GOAL = 450;
+  localparam int MEASURE_CYCLES = 2000;
+
+  // flush lines that the port may still hold in its skid buffer beyond the cap
+  localparam int SKID_LINES = 2;
+
+  localparam int PORT_DEMAND = 0;
+  localparam int PORT_FLUSH = 1;
+  localparam int CREDIT_CONTINUOUS = 0;
+  localparam int CREDIT_WITHHELD = 1;
+  localparam int CREDIT_RANDOM = 2;
+  localparam int BANKS_IDLE = 0;
+  localparam int BANKS_BUSY_AFTER_LINE = 1;
+
+  localparam realtime CH_PERIOD = 1.25;
+  localparam realtime APB_PERIOD = 10.0;
+  localparam realtime WATCHDOG_NS = 150000.0;
+
+  // clocks and resets
+  logic cache_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [3:0] ch_clk = '0;
+  logic cache_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic [3:0] ch_rst_n = '0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // intake and lookup
+  logic wbd_valid, wbd_ready, wbd_last;
+  logic [ADDR_W-1:0] wbd_addr;
+  logic [BEAT_W-1:0] wbd_data;
+  logic wbf_valid, wbf_ready, wbf_last;
+  logic [ADDR_W-1:0] wbf_addr;
+  logic [BEAT_W-1:0] wbf_data;
+  logic lkp_valid, lkp_ready;
+  logic [ADDR_W-1:0] lkp_addr;
+  logic lkp_rsp_valid, lkp_rsp_hit, lkp_rsp_last;
+  logic [BEAT_W-1:0] lkp_rsp_data;
+
+  // links
+  logic [3:0] ch_valid, ch_first, ch_class;
+  logic [ADDR_W-1:0] ch_addr [CHANNELS];
+  logic [BEAT_W-1:0] ch_data [CHANNELS];
+  logic [3:0] ch_credit;
+  logic [BANKS-1:0] ch_bank_idle [CHANNELS];
+  logic [15:0] ch_rd_latency [CHANNELS];
+  logic [3:0] ch_rd_latency_valid;
+
+  // register port
+  logic apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata, apb_prdata;
+  logic [3:0] apb_pstrb;
+  logic [2:0] apb_pprot;
+
+  wbs_top dut (
+    .cache_clk              (cache_clk),
+    .ch_clk0                (ch_clk[0]),
+    .ch_clk1                (ch_clk[1]),
+    .ch_clk2                (ch_clk[2]),
+    .ch_clk3                (ch_clk[3]),
+    .apb_clk                (apb_clk),
+    .scan_clk               (scan_clk),
+    .cache_rst_n            (cache_rst_n),
+    .ch_rst_n0              (ch_rst_n[0]),
+    .ch_rst_n1              (ch_rst_n[1]),
+    .ch_rst_n2              (ch_rst_n[2]),
+    .ch_rst_n3              (ch_rst_n[3]),
+    .apb_rst_n              (apb_rst_n),
+    .scan_mode              (scan_mode),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in),
+    .scan_out               (scan_out),
+    .wbd_valid              (wbd_valid),
+    .wbd_ready              (wbd_ready),
+    .wbd_addr               (wbd_addr),
+    .wbd_data               (wbd_data),
+    .wbd_last               (wbd_last),
+    .wbf_valid              (wbf_valid),
+    .wbf_ready              (wbf_ready),
+    .wbf_addr               (wbf_addr),
+    .wbf_data               (wbf_data),
+    .wbf_last               (wbf_last),
+    .lkp_valid              (lkp_valid),
+    .lkp_ready              (lkp_ready),
+    .lkp_addr               (lkp_addr),
+    .lkp_rsp_valid          (lkp_rsp_valid),
+    .lkp_rsp_hit            (lkp_rsp_hit),
+    .lkp_rsp_data           (lkp_rsp_data),
+    .lkp_rsp_last           (lkp_rsp_last),
+    .ch0_valid              (ch_valid[0]),
+    .ch0_first              (ch_first[0]),
+    .ch0_class              (ch_class[0]),
+    .ch0_addr               (ch_addr[0]),
+    .ch0_data               (ch_data[0]),
+    .ch0_credit             (ch_credit[0]),
+    .ch0_bank_idle          (ch_bank_idle[0]),
+    .ch0_rd_latency         (ch_rd_latency[0]),
+    .ch0_rd_latency_valid   (ch_rd_latency_valid[0]),
+    .ch1_valid              (ch_valid[1]),
+    .ch1_first              (ch_first[1]),
+    .ch1_class              (ch_class[1]),
+    .ch1_addr               (ch_addr[1]),
+    .ch1_data               (ch_data[1]),
+    .ch1_credit             (ch_credit[1]),
+    .ch1_bank_idle          (ch_bank_idle[1]),
+    .ch1_rd_latency         (ch_rd_latency[1]),
+    .ch1_rd_latency_valid   (ch_rd_latency_valid[1]),
+    .ch2_valid              (ch_valid[2]),
+    .ch2_first              (ch_first[2]),
+    .ch2_class              (ch_class[2]),
+    .ch2_addr               (ch_addr[2]),
+    .ch2_data               (ch_data[2]),
+    .ch2_credit             (ch_credit[2]),
+    .ch2_bank_idle          (ch_bank_idle[2]),
+    .ch2_rd_latency         (ch_rd_latency[2]),
+    .ch2_rd_latency_valid   (ch_rd_latency_valid[2]),
+    .ch3_valid              (ch_valid[3]),
+    .ch3_first              (ch_first[3]),
+    .ch3_class              (ch_class[3]),
+    .ch3_addr               (ch_addr[3]),
+    .ch3_data               (ch_data[3]),
+    .ch3_credit             (ch_credit[3]),
+    .ch3_bank_idle          (ch_bank_idle[3]),
+    .ch3_rd_latency         (ch_rd_latency[3]),
+    .ch3_rd_latency_valid   (ch_rd_latency_valid[3]),
+    .apb_psel               (apb_psel),
+    .apb_penable            (apb_penable),
+    .apb_pwrite             (apb_pwrite),
+    .apb_paddr              (apb_paddr),
+    .apb_pwdata             (apb_pwdata),
+    .apb_pstrb              (apb_pstrb),
+    .apb_pprot              (apb_pprot),
+    .apb_prdata             (apb_prdata),
+    .apb_pready             (apb_pready),
+    .apb_pslverr            (apb_pslverr)
+  );
+
+  // bench state
+  wbs_ref_model model;
+  bench_random rng;
+  bit [63:0] seed = 64'd1;
+  string test_name = "workload";
+  realtime cache_period = 1.111;
+  int max_errors = 1;
+  int errors = 0;
+  bit reset_done = 1'b0;
+  longint cache_edge = 0;
+  int unsigned data_serial = 0;
+  bit used_addr [line_addr_t];
+  line_addr_t recent [$];
+  int bank_cursor [CHANNELS];
+
+  // agents
+  wbs_intake_port demand_port (
+    .clk   (cache_clk),
+    .rst_n (cache_rst_n),
+    .valid (wbd_valid),
+    .ready (wbd_ready),
+    .addr  (wbd_addr),
+    .data  (wbd_data),
+    .last  (wbd_last)
+  );
+
+  wbs_intake_port flush_port (
+    .clk   (cache_clk),
+    .rst_n (cache_rst_n),
+    .valid (wbf_valid),
+    .ready (wbf_ready),
+    .addr  (wbf_addr),
+    .data  (wbf_data),
+    .last  (wbf_last)
+  );
+
+  wbs_lookup_port lookup_port (
+    .clk   (cache_clk),
+    .valid (lkp_valid),
+    .ready (lkp_ready),
+    .addr  (lkp_addr)
+  );
+
+  wbs_apb_master apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  int credit_mode [CHANNELS];
+  int credit_percent [CHANNELS];
+  int credit_grants [CHANNELS];
+  int credit_window [CHANNELS];
+  int credit_start [CHANNELS];
+  int bank_mode [CHANNELS];
+  logic [BANKS-1:0] forced_busy [CHANNELS];
+  int latency_requests [CHANNELS];
+  logic [15:0] latency_value [CHANNELS];
+  logic [BANKS-1:0] busy_from_line [CHANNELS];
+  int outstanding [CHANNELS];
+  int lines_started [CHANNELS];
+  int controller_errors [CHANNELS];
+
+  initial begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      credit_percent[k] = 50;
+      credit_grants[k] = 0;
+      credit_window[k] = 8;
+      credit_start[k] = CH_RELEASE_EDGES;
+      bank_mode[k] = BANKS_IDLE;
+      forced_busy[k] = '0;
+      latency_requests[k] = 0;
+      latency_value[k] = '0;
+      bank_cursor[k] = 0;
+    end
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : gen_controller
+    wbs_link_controller #(.CHANNEL(k)) controller (
+      .clk                 (ch_clk[k]),
+      .rst_n               (ch_rst_n[k]),
+      .seed                (seed),
+      .ch_valid            (ch_valid[k]),
+      .ch_first            (ch_first[k]),
+      .ch_addr             (ch_addr[k]),
+      .ch_credit           (ch_credit[k]),
+      .ch_bank_idle        (ch_bank_idle[k]),
+      .ch_rd_latency       (ch_rd_latency[k]),
+      .ch_rd_latency_valid (ch_rd_latency_valid[k]),
+      .credit_mode         (credit_mode[k]),
+      .credit_percent      (credit_percent[k]),
+      .credit_grants       (credit_grants[k]),
+      .credit_window       (credit_window[k]),
+      .start_edges         (credit_start[k]),
+      .bank_mode           (bank_mode[k]),
+      .forced_busy         (forced_busy[k]),
+      .latency_requests    (latency_requests[k]),
+      .latency_value       (latency_value[k]),
+      .busy_from_line      (busy_from_line[k]),
+      .outstanding         (outstanding[k]),
+      .lines_started       (lines_started[k]),
+      .errors              (controller_errors[k])
+    );
+  end
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (at %0.3f ns, cache cycle %0d)", reason, $realtime, cache_edge);
+    errors++;
+    if (errors >= max_errors) begin
+      $fatal(1, "%s", reason);
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", cache_period));
+    period_ps = int'(cache_period * 1000.0);
+    high_ps = period_ps / 2;
+    #0.2;
+    forever begin
+      cache_clk = 1'b1;
+      #(high_ps / 1000.0);
+      cache_clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : gen_ch_clock
+    initial begin
+      #(0.137 + 0.283 * k);
+      forever begin
+        ch_clk[k] = 1'b1;
+        #(CH_PERIOD / 2);
+        ch_clk[k] = 1'b0;
+        #(CH_PERIOD / 2);
+      end
+    end
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_PERIOD / 2);
+      apb_clk = 1'b0;
+      #(APB_PERIOD / 2);
+    end
+  end
+
+  // cache-side monitor
+  typedef struct {
+    longint e0;
+    line_addr_t addr;
+    lookup_answer_t answer;
+    bit hit;
+  } pending_lookup_t;
+
+  pending_lookup_t pending_lookups [$];
+  bit partial_valid [2];
+  line_addr_t partial_addr [2];
+  beat_t partial_beat0 [2];
+  int unsigned accepted_lines [2];
+  int unsigned accepted_to [2][CHANNELS];
+  int unsigned lookups_done;
+  int unsigned lookup_hits;
+  int cache_low_edges = 0;
+  int cache_high_edges = 0;
+  longint response_hold = 0;
+  bit lookup_accepted_last = 1'b0;
+  int ready_rise_edges = -1;
+  int first_accept_edges [2];
+
+  function automatic void take_beat(int port, bit valid, bit ready, line_addr_t addr,
+                                    beat_t data, bit last);
+    if (!(valid && ready)) begin
+      return;
+    end
+    if (first_accept_edges[port] < 0 && cache_rst_n) begin
+      first_accept_edges[port] = cache_high_edges;
+    end
+    if (!last) begin
+      partial_valid[port] = 1'b1;
+      partial_addr[port] = addr;
+      partial_beat0[port] = data;
+      return;
+    end
+    if (!partial_valid[port]) begin
+      fail($sformatf("port %0d: beat 1 of %h accepted without its beat 0", port, addr));
+      return;
+    end
+    partial_valid[port] = 1'b0;
+    void'(model.accept(partial_addr[port], port == PORT_FLUSH, partial_beat0[port], data,
+                       cache_edge, !cache_rst_n));
+    accepted_lines[port]++;
+    accepted_to[port][channel_of(partial_addr[port])]++;
+  endfunction
+
+  always @(posedge cache_clk) begin
+    bit expect_valid;
+    bit expect_hit;
+    bit expect_last;
+    beat_t expect_data;
+    cache_edge++;
+    if (!cache_rst_n) begin
+      cache_low_edges++;
+      cache_high_edges = 0;
+    end else begin
+      cache_low_edges = 0;
+      cache_high_edges++;
+    end
+
+    if (reset_done) begin
+      // ready in reset
+      if ($isunknown({wbd_ready, wbf_ready, lkp_ready})) begin
+        fail($sformatf("ready unknown: %b%b%b", wbd_ready, wbf_ready, lkp_ready));
+      end
+      if (cache_low_edges > CACHE_ASSERT_EDGES && (wbd_ready !== 1'b0 || wbf_ready !== 1'b0 ||
+                                                   lkp_ready !== 1'b0)) begin
+        fail($sformatf("ready %b%b%b during cache reset", wbd_ready, wbf_ready, lkp_ready));
+      end
+      if (cache_high_edges > 0 && cache_high_edges <= CACHE_RELEASE_EDGES + 1 &&
+          lkp_ready === 1'b1 && ready_rise_edges < 0) begin
+        ready_rise_edges = cache_high_edges;
+      end
+
+      // intake, flush first so that a demand line of the same edge is the newer copy
+      take_beat(PORT_FLUSH, wbf_valid, wbf_ready, wbf_addr, wbf_data, wbf_last);
+      take_beat(PORT_DEMAND, wbd_valid, wbd_ready, wbd_addr, wbd_data, wbd_last);
+      if (!cache_rst_n) begin
+        partial_valid[0] = 1'b0;
+        partial_valid[1] = 1'b0;
+      end
+
+      // lookup port
+      if (cache_rst_n && cache_high_edges > CACHE_RELEASE_EDGES + 1 && !lookup_accepted_last &&
+          lkp_ready !== 1'b1) begin
+        fail("lkp_ready low while the port is idle");
+      end
+      if (lookup_accepted_last && lkp_ready !== 1'b0) begin
+        fail("lkp_ready high in the cycle after an accepted lookup");
+      end
+      lookup_accepted_last = lkp_valid && lkp_ready === 1'b1;
+      if (lkp_valid && lkp_ready === 1'b1) begin
+        if (!cache_rst_n) begin
+          response_hold = cache_edge + 8;
+        end else begin
+          pending_lookup_t request;
+          request.e0 = cache_edge;
+          request.addr = lkp_addr;
+          request.answer = model.lookup(lkp_addr, cache_edge, $realtime);
+          request.hit = 1'b0;
+          pending_lookups.push_back(request);
+          lookups_done++;
+        end
+      end
+
+      // lookup response, whatever else is in flight
+      if (!cache_rst_n) begin
+        pending_lookups.delete();
+        if (cache_low_edges == 1) begin
+          response_hold = cache_edge + 8;
+        end
+      end
+      expect_valid = 1'b0;
+      expect_hit = 1'b0;
+      expect_last = 1'b0;
+      expect_data = '0;
+      foreach (pending_lookups[i]) begin
+        if (cache_edge == pending_lookups[i].e0 + LOOKUP_ANSWER_EDGE) begin
+          expect_valid = 1'b1;
+          case (pending_lookups[i].answer.kind)
+            LOOKUP_HIT: pending_lookups[i].hit = 1'b1;
+            LOOKUP_EITHER: pending_lookups[i].hit = lkp_rsp_hit === 1'b1;
+            default: pending_lookups[i].hit = 1'b0;
+          endcase
+          expect_hit = pending_lookups[i].hit;
+          if (lkp_rsp_valid === 1'b1 && lkp_rsp_hit !== pending_lookups[i].hit) begin
+            fail($sformatf("lookup of %h at E0 = %0d: hit %b, expected %s of copy %0d",
+                           pending_lookups[i].addr, pending_lookups[i].e0, lkp_rsp_hit,
+                           pending_lookups[i].answer.kind.name(),
+                           pending_lookups[i].answer.serial));
+          end
+          if (pending_lookups[i].hit) begin
+            lookup_hits++;
+          end
+        end
+        if (cache_edge == pending_lookups[i].e0 + LOOKUP_ANSWER_EDGE + 1 &&
+            pending_lookups[i].hit) begin
+          expect_data = pending_lookups[i].answer.beat0;
+        end
+        if (cache_edge == pending_lookups[i].e0 + LOOKUP_ANSWER_EDGE + 2 &&
+            pending_lookups[i].hit) begin
+          expect_data = pending_lookups[i].answer.beat1;
+          expect_last = 1'b1;
+        end
+      end
+      while (pending_lookups.size() > 0 &&
+             cache_edge >= pending_lookups[0].e0 + LOOKUP_ANSWER_EDGE + 2) begin
+        void'(pending_lookups.pop_front());
+      end
+      if (cache_edge > response_hold) begin
+        if (lkp_rsp_valid !== expect_valid) begin
+          fail($sformatf("lkp_rsp_valid %b, expected %b", lkp_rsp_valid, expect_valid));
+        end
+        if (!expect_valid && lkp_rsp_hit !== 1'b0) begin
+          fail("lkp_rsp_hit high outside the answer cycle");
+        end
+        if (lkp_rsp_last !== expect_last) begin
+          fail($sformatf("lkp_rsp_last %b, expected %b", lkp_rsp_last, expect_last));
+        end
+        if (lkp_rsp_data !== expect_data) begin
+          fail($sformatf("lkp_rsp_data %h, expected %h", lkp_rsp_data, expect_data));
+        end
+      end
+    end
+  end
+
+  // link monitors
+  int unsigned link_class_lines [CHANNELS][2];
+  int unsigned link_log [CHANNELS][$];
+  realtime bank_last_end [CHANNELS][BANKS];
+  bit bank_last_valid [CHANNELS][BANKS];
+  bit busy_line_counts [CHANNELS][BANKS];
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : gen_link_monitor
+    bit in_line = 1'b0;
+    line_addr_t line_addr;
+    bit line_class;
+    beat_t line_beat0;
+    realtime line_start;
+    int low_edges = 0;
+    int bank;
+
+    always @(posedge ch_clk[k]) begin
+      if (!ch_rst_n[k]) begin
+        low_edges++;
+      end else begin
+        low_edges = 0;
+      end
+
+      if (reset_done) begin
+        if (!ch_rst_n[k]) begin
+          for (int b = 0; b < BANKS; b++) begin
+            bank_last_valid[k][b] = 1'b0;
+            busy_line_counts[k][b] = 1'b0;
+          end
+        end
+        if (low_edges > CH_ASSERT_EDGES && ch_valid[k] !== 1'b0) begin
+          fail($sformatf("ch%0d_valid high during its channel reset", k));
+        end
+
+        if (ch_valid[k] !== 1'b0 && ch_valid[k] !== 1'b1) begin
+          fail($sformatf("ch%0d_valid unknown", k));
+        end
+        if (ch_valid[k] === 1'b1 && !in_line) begin
+          bank = bank_of(ch_addr[k]);
+          if (ch_first[k] !== 1'b1) begin
+            fail($sformatf("ch%0d: a line starts with ch_first = %b", k, ch_first[k]));
+          end
+          in_line = 1'b1;
+          line_addr = ch_addr[k];
+          line_class = ch_class[k];
+          line_beat0 = ch_data[k];
+          line_start = $realtime;
+
+          // a second line to a bank cannot follow sooner than the pending hold plus the
+          // read-pointer synchronizer (2 cycles) and the issue and SRAM reads (3 cycles).
+          if (bank_last_valid[k][bank] &&
+              line_start - bank_last_end[k][bank] < (PENDING_HOLD + 5) * cache_period) begin
+            fail($sformatf("ch%0d: line %h to bank %0d starts %0.3f ns after the last line to it",
+                           k, line_addr, bank, line_start - bank_last_end[k][bank]));
+          end
+          if (bank_mode[k] == BANKS_BUSY_AFTER_LINE && busy_from_line[k][bank] &&
+              busy_line_counts[k][bank]) begin
+            fail($sformatf("ch%0d: line %h to bank %0d, which the controller shows busy", k,
+                           line_addr, bank));
+          end
+        end else if (ch_valid[k] === 1'b1) begin
+          line_copy sent;
+          string reason;
+          bank = bank_of(line_addr);
+          in_line = 1'b0;
+          if (ch_first[k] !== 1'b0) begin
+            fail($sformatf("ch%0d: beat 1 of %h with ch_first = %b", k, line_addr, ch_first[k]));
+          end
+          if (ch_addr[k] !== line_addr || ch_class[k] !== line_class) begin
+            fail($sformatf("ch%0d: beat 1 changes address or class (%h/%b after %h/%b)", k,
+                           ch_addr[k], ch_class[k], line_addr, line_class));
+          end
+          reason = model.link_line(k, line_addr, line_class, line_beat0, ch_data[k], $realtime,
+                                   sent);
+          if (reason != "") begin
+            fail($sformatf("ch%0d: %s", k, reason));
+          end
+          if (sent != null) begin
+            link_class_lines[k][line_class]++;
+            link_log[k].push_back(sent.serial);
+            bank_last_end[k][bank] = $realtime;
+            bank_last_valid[k][bank] = !sent.dropped;
+            busy_line_counts[k][bank] = !sent.dropped && ch_rst_n[k];
+          end
+        end else if (in_line && ch_rst_n[k]) begin
+          fail($sformatf("ch%0d: line %h torn, no beat 1 in the next cycle", k, line_addr));
+          in_line = 1'b0;
+        end
+        if (!ch_rst_n[k]) begin
+          in_line = 1'b0;
+        end
+      end
+    end
+  end
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      partial_valid[port] = 1'b0;
+      accepted_lines[port] = 0;
+      first_accept_edges[port] = -1;
+      for (int k = 0; k < CHANNELS; k++) begin
+        accepted_to[port][k] = 0;
+      end
+    end
+    lookups_done = 0;
+    lookup_hits = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      link_class_lines[k][0] = 0;
+      link_class_lines[k][1] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_last_valid[k][b] = 1'b0;
+        bank_last_end[k][b] = 0.0;
+        busy_line_counts[k][b] = 1'b0;
+      end
+    end
+  end
+
+  // register port in reset
+  int apb_low_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_low_edges++;
+    end else begin
+      apb_low_edges = 0;
+    end
+    if (reset_done && apb_low_edges > APB_ASSERT_EDGES &&
+        (apb_pready !== 1'b0 || apb_prdata !== '0 || apb_pslverr !== 1'b0)) begin
+      fail($sformatf("register port in reset: pready %b pslverr %b prdata %h", apb_pready,
+                     apb_pslverr, apb_prdata));
+    end
+  end
+
+  // helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge cache_clk);
+  endtask
+
+  task automatic ch_cycles(int k, int count);
+    repeat (count) @(posedge ch_clk[k]);
+  endtask
+
+  function automatic line_addr_t new_addr(int channel, int bank_index);
+    line_addr_t addr;
+    bit [4:0] bank = channel_bank(channel, bank_index);
+    do begin
+      bit [63:0] draw = rng.next();
+      addr = draw[ADDR_W-1:0];
+      addr[4:0] ^= bank_of(addr) ^ bank;
+      // bits 5 and 10 fold into the same bank bit, so this toggles only the channel
+      if (channel_of(addr) != 2'(channel)) begin
+        addr[5] ^= 1'b1;
+        addr[10] ^= 1'b1;
+      end
+    end while (used_addr.exists(addr));
+    used_addr[addr] = 1'b1;
+    return addr;
+  endfunction
+
+  function automatic line_addr_t next_addr(int channel);
+    int index = bank_cursor[channel];
+    bank_cursor[channel] = (index + 1) % 16;
+    return new_addr(channel, index);
+  endfunction
+
+  function automatic void send(int port, line_addr_t addr, int gap_before = 0, int gap_between = 0);
+    beat_t beat0 = rng.beat();
+    beat_t beat1 = rng.beat();
+    data_serial++;
+    beat0[31:0] = data_serial;
+    beat1[31:0] = data_serial;
+    if (port == PORT_DEMAND) begin
+      demand_port.push(addr, beat0, beat1, gap_before, gap_between);
+    end else begin
+      flush_port.push(addr, beat0, beat1, gap_before, gap_between);
+    end
+    recent.push_back(addr);
+    if (recent.size() > 48) begin
+      void'(recent.pop_front());
+    end
+  endfunction
+
+  function automatic line_addr_t recent_addr();
+    if (recent.size() == 0) begin
+      return next_addr(0);
+    end
+    return recent[rng.below(recent.size())];
+  endfunction
+
+  task automatic wait_intake_idle(int limit = 20000);
+    int waited = 0;
+    while (!(demand_port.idle() && flush_port.idle())) begin
+      @(posedge cache_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("intake ports still busy after %0d cycles (%0d lines for channel %0d and %0d for channel %0d queued)",
+                       limit, demand_port.depth(), demand_port.head_channel(), flush_port.depth(),
+                       flush_port.head_channel()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lookups_idle();
+    int waited = 0;
+    while (!lookup_port.idle()) begin
+      @(posedge cache_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("lookup port still busy");
+        return;
+      end
+    end
+    cycles(10);
+  endtask
+
+  task automatic look_repeatedly(line_addr_t addr, int count);
+    for (int i = 0; i < count; i++) begin
+      lookup_port.push(addr);
+    end
+  endtask
+
+  // wait until a channel has sent a number of lines
+  task automatic wait_link_lines(int k, int count, int limit, string what);
+    int waited = 0;
+    while (model.link_lines[k] < count) begin
+      @(posedge ch_clk[k]);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ch%0d: %s (%0d lines of %0d after %0d cycles)", k, what,
+                       model.link_lines[k], count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(line_addr_t addr, int limit, string what);
+    int waited = 0;
+    line_copy copy = model.newest(addr);
+    while (copy == null || copy.sends == 0) begin
+      @(posedge cache_clk);
+      copy = model.newest(addr);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: line %h not sent after %0d cycles", what, addr, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_channel_drained(int k);
+    int waited = 0;
+    while (model.unsent_on(k) != 0) begin
+      cycles(4);
+      waited += 4;
+      if (waited > 4000) begin
+        fail($sformatf("ch%0d still holds %0d lines", k, model.unsent_on(k)));
+        return;
+      end
+    end
+  endtask
+
+  // the link keeps the credits it was given, so the channel is emptied first and the spare
+  // credits are then spent on lines of its own.
+  task automatic close_link(int k);
+    int spare;
+    wait_intake_idle();
+    wait_channel_drained(k);
+    credit_mode[k] = CREDIT_WITHHELD;
+    ch_cycles(k, 3);
+    spare = outstanding[k];
+    for (int i = 0; i < spare; i++) begin
+      send(PORT_DEMAND, next_addr(k));
+    end
+    wait_intake_idle();
+    wait_channel_drained(k);
+    if (outstanding[k] != 0) begin
+      fail($sformatf("ch%0d keeps %0d link credits", k, outstanding[k]));
+    end
+  endtask
+
+  function automatic int link_count(int k, int unsigned serial);
+    int count = 0;
+    for (int i = 0; i < link_log[k].size(); i++) begin
+      if (link_log[k][i] == serial) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int link_position(int k, int unsigned serial);
+    for (int i = 0; i < link_log[k].size(); i++) begin
+      if (link_log[k][i] == serial) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // resets
+  task automatic cache_reset(int low_cycles, realtime offset);
+    @(posedge cache_clk);
+    #(offset);
+    cache_rst_n = 1'b0;
+    model.cache_reset($realtime);
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_last_valid[k][b] = 1'b0;
+        busy_line_counts[k][b] = 1'b0;
+      end
+    end
+    repeat (low_cycles) @(posedge cache_clk);
+    #(offset);
+    ready_rise_edges = -1;
+    first_accept_edges[0] = -1;
+    first_accept_edges[1] = -1;
+    cache_rst_n = 1'b1;
+  endtask
+
+  task automatic channel_reset(int k, int low_cycles, realtime offset);
+    @(posedge ch_clk[k]);
+    #(offset);
+    ch_rst_n[k] = 1'b0;
+    model.channel_reset_start(k, $realtime);
+    repeat (low_cycles) @(posedge ch_clk[k]);
+    #(offset);
+    ch_rst_n[k] = 1'b1;
+    model.channel_reset_end(k);
+  endtask
+
+  task automatic apb_reset(int low_cycles, realtime offset);
+    @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b0;
+    model.regs.apb_reset();
+    repeat (low_cycles) @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // register access
+  function automatic bit [11:0] reg_addr(int k, int index);
+    return 12'(k * 32 + index * 4);
+  endfunction
+
+  task automatic reg_write(bit [11:0] paddr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    bit expect_error = model.regs.write(paddr, data, strb);
+    apb.transfer(1'b1, paddr, data, strb, 3'(rng.below(8)), rdata, error, waits);
+    if (waits < 0) begin
+      fail($sformatf("write of %h got no pready", paddr));
+    end else if (error !== expect_error) begin
+      fail($sformatf("write of %h: pslverr %b, expected %b", paddr, error, expect_error));
+    end
+  endtask
+
+  function automatic bit [31:0] expected_read(bit [11:0] paddr);
+    int k = wbs_reg_model::channel(paddr);
+    int index = wbs_reg_model::index(paddr);
+    if (!wbs_reg_model::mapped(paddr)) begin
+      return 32'h0;
+    end
+    case (index)
+      REG_FLUSH_LINES: return model.sent_count[k][CLASS_FLUSH];
+      REG_DEMAND_LINES: return model.sent_count[k][CLASS_DEMAND];
+      default: return model.regs.config_value(k, index);
+    endcase
+  endfunction
+
+  task automatic reg_read(bit [11:0] paddr, output bit [31:0] data, output bit error,
+                          output int waits);
+    apb.transfer(1'b0, paddr, 32'h0, 4'h0, 3'(rng.below(8)), data, error, waits);
+    if (waits < 0) begin
+      fail($sformatf("read of %h got no pready", paddr));
+    end
+  endtask
+
+  task automatic reg_check(bit [11:0] paddr, string what = "");
+    bit [31:0] data;
+    bit error;
+    int waits;
+    bit [31:0] expect_data = expected_read(paddr);
+    bit expect_error = !wbs_reg_model::mapped(paddr);
+    reg_read(paddr, data, error, waits);
+    if (waits < 0) begin
+      return;
+    end
+    if (error !== expect_error || data !== expect_data) begin
+      fail($sformatf("read of %h%s: %h pslverr %b, expected %h pslverr %b", paddr, what, data,
+                     error, expect_data, expect_error));
+    end
+    if (wbs_reg_model::writable(paddr) && waits != 0) begin
+      fail($sformatf("read of %h took %0d wait states", paddr, waits));
+    end
+  endtask
+
+  // a latency report, applied to the model once it has crossed
+  task automatic report_latency(int k, bit [15:0] value);
+    latency_value[k] = value;
+    latency_requests[k]++;
+    model.regs.latency_report(k, value);
+    ch_cycles(k, 40);
+  endtask
+
+  task automatic set_rate_config(int k, bit [15:0] target, bit [7:0] gain, bit [7:0] floor_rate,
+                                 bit [7:0] ceil_rate);
+    reg_write(reg_addr(k, REG_TARGET), 32'(target));
+    reg_write(reg_addr(k, REG_GAIN), 32'(gain));
+    reg_write(reg_addr(k, REG_FLOOR), 32'(floor_rate));
+    reg_write(reg_addr(k, REG_CEIL), 32'(ceil_rate));
+    cycles(30);
+  endtask
+
+  task automatic check_rate(int k, string what);
+    reg_check(reg_addr(k, REG_RATE), what);
+    reg_check(reg_addr(k, REG_LATENCY), what);
+  endtask
+
+  // background traffic
+  typedef struct {
+    bit on;
+    bit [3:0] channels;
+    int reuse_percent;
+    int gap_percent;
+    int max_gap;
+    int depth;
+  } traffic_t;
+
+  traffic_t traffic [2];
+  int lookup_percent = 0;
+  int lookup_miss_percent = 10;
+
+  function automatic int pick_channel(bit [3:0] channels);
+    int k;
+    do begin
+      k = rng.below(CHANNELS);
+    end while (!channels[k]);
+    return k;
+  endfunction
+
+  task automatic traffic_process(int port);
+    forever begin
+      @(posedge cache_clk);
+      if (traffic[port].on && cache_rst_n) begin
+        int queued = port == PORT_DEMAND ? demand_port.depth() : flush_port.depth();
+        while (queued < traffic[port].depth) begin
+          line_addr_t addr;
+          int gap_before = 0;
+          int gap_between = 0;
+          if (traffic[port].reuse_percent > 0 && rng.chance(traffic[port].reuse_percent) &&
+              recent.size() > 0) begin
+            addr = recent_addr();
+            if (!traffic[port].channels[channel_of(addr)]) begin
+              addr = next_addr(pick_channel(traffic[port].channels));
+            end
+          end else begin
+            addr = next_addr(pick_channel(traffic[port].channels));
+          end
+          if (rng.chance(traffic[port].gap_percent)) begin
+            gap_before = rng.range(0, traffic[port].max_gap);
+            gap_between = rng.range(0, traffic[port].max_gap);
+          end
+          send(port, addr, gap_before, gap_between);
+          queued++;
+        end
+      end
+    end
+  endtask
+
+  task automatic lookup_process();
+    forever begin
+      @(posedge cache_clk);
+      if (lookup_percent > 0 && lookup_port.idle() && rng.chance(lookup_percent)) begin
+        if (rng.chance(lookup_miss_percent)) begin
+          bit [63:0] draw = rng.next();
+          lookup_port.push(draw[ADDR_W-1:0]);
+        end else begin
+          lookup_port.push(recent_addr());
+        end
+      end
+    end
+  endtask
+
+  function automatic void traffic_set(int port, bit [3:0] channels, int reuse_percent = 0,
+                            int gap_percent = 0, int max_gap = 0, int depth = 4);
+    traffic[port].on = 1'b1;
+    traffic[port].channels = channels;
+    traffic[port].reuse_percent = reuse_percent;
+    traffic[port].gap_percent = gap_percent;
+    traffic[port].max_gap = max_gap;
+    traffic[port].depth = depth;
+  endfunction
+
+  function automatic void traffic_stop();
+    traffic[0].on = 1'b0;
+    traffic[1].on = 1'b0;
+    lookup_percent = 0;
+  endfunction
+
+  function automatic void links_open();
+    for (int k = 0; k < CHANNELS; k++) begin
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      forced_busy[k] = '0;
+    end
+  endfunction
+
+  // every line leaves, then the stream and the counters are checked
+  task automatic quiesce(bit check_counters = 1'b1);
+    line_addr_t example;
+    int waited = 0;
+    string reason;
+    traffic_stop();
+    links_open();
+    wait_intake_idle();
+    wait_lookups_idle();
+    while (model.unsent(example) != 0) begin
+      cycles(10);
+      waited += 10;
+      if (waited > 20000) begin
+        fail($sformatf("%0d lines still unsent, for example %h", model.unsent(example), example));
+        return;
+      end
+    end
+    cycles(150);
+    reason = model.final_check();
+    if (reason != "") begin
+      fail(reason);
+    end
+    if (check_counters) begin
+      check_line_counters();
+    end
+  endtask
+
+  task automatic check_line_counters();
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int index = REG_FLUSH_LINES; index <= REG_DEMAND_LINES; index++) begin
+        bit [31:0] data;
+        bit error;
+        int waits;
+        bit line_class = index == REG_FLUSH_LINES;
+        reg_read(reg_addr(k, index), data, error, waits);
+        if (waits < 0) begin
+          continue;
+        end
+        if (error) begin
+          fail($sformatf("counter %0d of channel %0d read with pslverr", index, k));
+        end else if (model.exact_counts[k] && data != model.sent_count[k][line_class]) begin
+          fail($sformatf("channel %0d counts %0d lines of class %0d, %0d were sent", k, data,
+                         line_class, model.sent_count[k][line_class]));
+        end else if (data > model.sent_count[k][line_class]) begin
+          fail($sformatf("channel %0d counts %0d lines of class %0d, at most %0d were sent", k,
+                         data, line_class, model.sent_count[k][line_class]));
+        end
+      end
+    end
+  endtask
+
+  // with link credits withheld, exactly DESCRIPTORS demand lines must get into channel k. A line
+  // to another channel queued behind them leaves, one queued behind one more line does not
+  // (it may be accepted, but it cannot pass the line waiting in the skid buffer).
+  task automatic audit_intake_credits(int k);
+    line_addr_t probe;
+    int other = (k + 1) % CHANNELS;
+    close_link(k);
+    cycles(20);
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      send(PORT_DEMAND, next_addr(k));
+    end
+    probe = next_addr(other);
+    send(PORT_DEMAND, probe);
+    wait_sent(probe, 400, $sformatf("channel %0d took fewer than %0d lines", k, DESCRIPTORS));
+    send(PORT_DEMAND, next_addr(k));
+    probe = next_addr(other);
+    send(PORT_DEMAND, probe);
+    cycles(300);
+    if (model.newest(probe) != null && model.newest(probe).sends != 0) begin
+      fail($sformatf("channel %0d took more than %0d lines", k, DESCRIPTORS));
+    end
+    credit_mode[k] = CREDIT_CONTINUOUS;
+    wait_intake_idle();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int unsigned start_count;
+    int unsigned start_links;
+    int figure;
+
+    for (int k = 0; k < CHANNELS; k++) begin
+      credit_window[k] = LINK_CREDIT_MAX;
+    end
+
+    // both ports on different channels, every bank in turn
+    traffic_set(PORT_DEMAND, 4'b0011);
+    traffic_set(PORT_FLUSH, 4'b1100);
+    lookup_percent = 30;
+    cycles(300);
+    start_count = accepted_lines[0] + accepted_lines[1];
+    cycles(MEASURE_CYCLES);
+    figure = int'((accepted_lines[0] + accepted_lines[1] - start_count) * 1000 / MEASURE_CYCLES);
+    $display("FIGURE intake_lines_per_kcycle %0d", figure);
+    if (figure < INTAKE_GOAL) begin
+      fail($sformatf("intake %0d lines per 1000 cycles, goal %0d", figure, INTAKE_GOAL));
+    end
+
+    // one saturated link, without lookups taking the read port
+    traffic_set(PORT_DEMAND, 4'b0001);
+    traffic_set(PORT_FLUSH, 4'b0001);
+    lookup_percent = 0;
+    cycles(400);
+    start_links = model.link_lines[0];
+    ch_cycles(0, MEASURE_CYCLES);
+    figure = int'((model.link_lines[0] - start_links) * 1000 / MEASURE_CYCLES);
+    $display("FIGURE link_lines_per_kcycle %0d", figure);
+    if (figure < LINK_GOAL) begin
+      fail($sformatf("link %0d lines per 1000 cycles, goal %0d", figure, LINK_GOAL));
+    end
+    quiesce();
+  endtask
+
+  task automatic run_lookup_races();
+    // lookups from the last beat to the commit, both phases, both ports
+    for (int trial = 0; trial < 8; trial++) begin
+      line_addr_t addr = next_addr(trial % CHANNELS);
+      look_repeatedly(addr, 14);
+      cycles(1 + trial % 2);
+      send(trial % 4 < 2 ? PORT_DEMAND : PORT_FLUSH, addr);
+      wait_lookups_idle();
+    end
+
+    // no intake credit: the line waits at the top, the others in the FIFO and descriptors
+    for (int trial = 0; trial < 2; trial++) begin
+      int k = 1 + trial;
+      line_addr_t held [$];
+      line_addr_t addr;
+      close_link(k);
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        held.push_back(next_addr(k));
+        send(PORT_DEMAND, held[$]);
+      end
+      wait_intake_idle();
+      addr = next_addr(k);
+      look_repeatedly(addr, 20);
+      cycles(trial);
+      send(PORT_FLUSH, addr);
+      wait_lookups_idle();
+      foreach (held[i]) begin
+        lookup_port.push(held[i], i % 3);
+      end
+      wait_lookups_idle();
+      look_repeatedly(addr, 30);
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      foreach (held[i]) begin
+        lookup_port.push(held[i]);
+      end
+      wait_lookups_idle();
+      wait_intake_idle();
+    end
+
+    // a same-address rewrite while the old copy sits in the FIFO
+    begin
+      int k = 2;
+      line_addr_t addr = next_addr(k);
+      close_link(k);
+      for (int i = 0; i < 3; i++) begin
+        send(PORT_DEMAND, next_addr(k));
+      end
+      send(PORT_DEMAND, addr);
+      cycles(40);
+      look_repeatedly(addr, 40);
+      cycles(10);
+      send(PORT_FLUSH, addr);
+      cycles(40);
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_lookups_idle();
+      look_repeatedly(addr, 10);
+      wait_lookups_idle();
+    end
+
+    // a newer copy whose beats have a gap
+    for (int gap = 4; gap <= 20; gap += 16) begin
+      int k = 3;
+      line_addr_t addr = next_addr(k);
+      close_link(k);
+      send(PORT_FLUSH, next_addr(k));
+      send(PORT_FLUSH, addr);
+      cycles(40);
+      look_repeatedly(addr, 30);
+      cycles(4);
+      send(PORT_DEMAND, addr, 0, gap);
+      cycles(50);
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_lookups_idle();
+    end
+    quiesce();
+  endtask
+
+  task automatic run_merge_issue();
+    // merge against issue: the bank turns idle at every offset around a merge
+    for (int offset = 0; offset < 14; offset++) begin
+      int k = offset % 2;
+      int bank_index = offset % 16;
+      bit [4:0] bank = channel_bank(k, bank_index);
+      line_addr_t addr = new_addr(k, bank_index);
+      forced_busy[k][bank] = 1'b1;
+      send(PORT_DEMAND, addr);
+      cycles(20);
+      look_repeatedly(addr, 16);
+      send(offset % 3 == 0 ? PORT_FLUSH : PORT_DEMAND, addr, 0, offset % 4 == 1 ? 6 : 0);
+      cycles(offset);
+      forced_busy[k][bank] = 1'b0;
+      cycles(30);
+      wait_lookups_idle();
+    end
+
+    // lookup hits splitting drains
+    begin
+      line_addr_t burst [$];
+      for (int i = 0; i < 16; i++) begin
+        burst.push_back(next_addr(2));
+        send(i % 2 ? PORT_FLUSH : PORT_DEMAND, burst[$]);
+      end
+      for (int i = 0; i < 40; i++) begin
+        lookup_port.push(burst[rng.below(burst.size())]);
+      end
+      wait_lookups_idle();
+      wait_intake_idle();
+    end
+
+    // two oldest lines to one bank, a younger line to another: the younger issues second
+    for (int trial = 0; trial < 2; trial++) begin
+      int k = 3;
+      bit [4:0] bank_a = channel_bank(k, 3 + trial);
+      bit [4:0] bank_c = channel_bank(k, 9 + trial);
+      line_addr_t first = new_addr(k, 3 + trial);
+      line_addr_t second = new_addr(k, 3 + trial);
+      line_addr_t third = new_addr(k, 9 + trial);
+      int port = trial == 0 ? PORT_DEMAND : PORT_FLUSH;
+      int position [3];
+      forced_busy[k][bank_a] = 1'b1;
+      forced_busy[k][bank_c] = 1'b1;
+      send(port, first);
+      send(port, second);
+      send(port, third);
+      cycles(40);
+      forced_busy[k] = '0;
+      wait_sent(second, 400, "bank order");
+      position[0] = link_position(k, model.newest(first).serial);
+      position[1] = link_position(k, model.newest(second).serial);
+      position[2] = link_position(k, model.newest(third).serial);
+      if (!(position[0] < position[2] && position[2] < position[1])) begin
+        fail($sformatf("ch%0d sent the lines in positions %0d %0d %0d, expected the third second",
+                       k, position[0], position[1], position[2]));
+      end
+    end
+
+    // same address on both ports: flush first, demand first, both in one cycle
+    for (int trial = 0; trial < 3; trial++) begin
+      int k = trial;
+      line_addr_t addr = next_addr(k);
+      close_link(k);
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        send(PORT_DEMAND, next_addr(k));
+      end
+      wait_intake_idle();
+      look_repeatedly(addr, 30);
+      case (trial)
+        0: begin
+          send(PORT_FLUSH, addr);
+          cycles(6);
+          send(PORT_DEMAND, addr);
+        end
+        1: begin
+          send(PORT_DEMAND, addr);
+          cycles(6);
+          send(PORT_FLUSH, addr);
+        end
+        default: begin
+          send(PORT_FLUSH, addr);
+          send(PORT_DEMAND, addr);
+        end
+      endcase
+      cycles(30);
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_lookups_idle();
+      wait_intake_idle();
+    end
+
+    // both ports in one cycle with credits available
+    for (int trial = 0; trial < 4; trial++) begin
+      line_addr_t addr = next_addr(trial);
+      look_repeatedly(addr, 12);
+      send(PORT_FLUSH, addr);
+      send(PORT_DEMAND, addr);
+      wait_lookups_idle();
+    end
+
+    // back-to-back lines of one address
+    for (int trial = 0; trial < 4; trial++) begin
+      line_addr_t addr = next_addr(trial);
+      look_repeatedly(addr, 16);
+      for (int i = 0; i < 4; i++) begin
+        send(trial < 2 ? PORT_DEMAND : (i % 2 ? PORT_FLUSH : PORT_DEMAND), addr);
+      end
+      wait_lookups_idle();
+    end
+    quiesce();
+  endtask
+
+  // fill channel k's crossing: 0 empty, 1 half, 2 full, after a number of lines has passed
+  task automatic prepare_fill(int k, int level, int passed);
+    for (int i = 0; i < passed; i++) begin
+      send(i % 2 ? PORT_FLUSH : PORT_DEMAND, next_addr(k));
+    end
+    wait_intake_idle();
+    cycles(30);
+    close_link(k);
+    for (int i = 0; i < (level == 0 ? 0 : level == 1 ? 5 : 12); i++) begin
+      send(i % 2 ? PORT_FLUSH : PORT_DEMAND, next_addr(k));
+    end
+    cycles(60);
+  endtask
+
+  task automatic run_reset_cache();
+    for (int trial = 0; trial < 6; trial++) begin
+      int level = trial % 3;
+      int low_cycles = trial < 3 ? 5 : 60;
+      bit [31:0] data;
+      bit error;
+      int waits;
+      int unsigned lookups_before;
+      prepare_fill(0, level, trial * 3);
+      traffic_set(PORT_DEMAND, 4'b1110, 20);
+      traffic_set(PORT_FLUSH, 4'b1110, 20, 20, 3);
+      lookup_percent = 40;
+      cycles(80);
+      lookup_percent = 0;
+      wait_lookups_idle();
+
+      // a register read of the cache side while it is in reset fails
+      fork
+        begin
+          cache_reset(low_cycles, 0.1 + 0.17 * trial);
+          lookups_before = lookups_done;
+        end
+        begin
+          @(negedge cache_rst_n);
+          cycles(2);
+          look_repeatedly(recent_addr(), 2);
+        end
+        if (low_cycles > 20) begin
+          @(negedge cache_rst_n);
+          repeat (2) @(posedge apb_clk);
+          reg_read(reg_addr(trial % 4, REG_RATE), data, error, waits);
+          if (waits >= 0 && (error !== 1'b1 || data !== 32'h0)) begin
+            fail($sformatf("RATE read in cache reset: %h pslverr %b", data, error));
+          end
+        end
+      join
+
+      // first cycle after the reset: intake and lookup are already waiting
+      cycles(CACHE_RELEASE_EDGES + 2);
+      if (ready_rise_edges != CACHE_RELEASE_EDGES) begin
+        fail($sformatf("lkp_ready rose %0d edges after the cache reset, expected %0d",
+                       ready_rise_edges, CACHE_RELEASE_EDGES));
+      end
+      if (first_accept_edges[PORT_DEMAND] != CACHE_RELEASE_EDGES) begin
+        fail($sformatf("demand port took its first beat %0d edges after the cache reset",
+                       first_accept_edges[PORT_DEMAND]));
+      end
+      if (lookups_done == lookups_before) begin
+        fail("no lookup taken after the cache reset");
+      end
+      credit_mode[0] = CREDIT_CONTINUOUS;
+
+      // the register file sees the end of the reset through its synchronizer
+      repeat (4) @(posedge apb_clk);
+      reg_check(reg_addr(trial % 4, REG_RATE), " after the cache reset");
+      cycles(150);
+      traffic_stop();
+    end
+    quiesce();
+  endtask
+
+  task automatic run_reset_channel();
+    for (int trial = 0; trial < 9; trial++) begin
+      int k = trial % CHANNELS;
+      int level = trial % 3;
+      int started;
+      line_addr_t shadowed = next_addr(k);
+      int unsigned old_serial;
+      int old_sends;
+      prepare_fill(k, level, trial * 2);
+
+      // an issued flush copy superseded by a demand copy before the reset
+      send(PORT_FLUSH, shadowed);
+      cycles(40);
+      old_serial = model.newest(shadowed).serial;
+      send(PORT_DEMAND, shadowed);
+      traffic_set(PORT_DEMAND, 4'b1111 & ~(4'b1 << k), 20, 20, 3);
+      traffic_set(PORT_FLUSH, 4'b1111, 20, 20, 3);
+      lookup_percent = 40;
+      cycles(60);
+
+      // reset just after a line leaves, so that its departure may not have been seen
+      if (level != 0) begin
+        int count = model.link_lines[k];
+        credit_grants[k] += 1;
+        wait_link_lines(k, count + 1, 200, "single credit before the reset");
+        #(0.3 * trial);
+      end
+      old_sends = link_count(k, old_serial);
+      channel_reset(k, 4 + trial, 0.05 + 0.13 * trial);
+
+      // one credit in the first cycle after the reset
+      started = lines_started[k];
+      credit_grants[k] += 1;
+      ch_cycles(k, 150);
+      if (level != 0 && lines_started[k] != started + 1) begin
+        fail($sformatf("ch%0d sent %0d lines for the one credit after its reset", k,
+                       lines_started[k] - started));
+      end
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      cycles(100);
+      traffic_stop();
+      wait_intake_idle();
+      wait_sent(shadowed, 2000, "newest copy after the channel reset");
+      if (link_count(k, old_serial) != old_sends) begin
+        fail($sformatf("ch%0d sent a superseded copy of %h after its reset", k, shadowed));
+      end
+    end
+
+    // a second reset while the crossing is still clearing after the first
+    traffic_set(PORT_DEMAND, 4'b1111, 20, 20, 3);
+    traffic_set(PORT_FLUSH, 4'b1111, 20, 20, 3);
+    lookup_percent = 30;
+    for (int delay = 1; delay <= 16; delay++) begin
+      int k = delay % CHANNELS;
+      channel_reset(k, 4, 0.3);
+      ch_cycles(k, delay);
+      channel_reset(k, 4, 0.05 * delay);
+      cycles(40);
+    end
+    quiesce();
+    for (int k = 0; k < CHANNELS; k++) begin
+      audit_intake_credits(k);
+    end
+    quiesce();
+  endtask
+
+  task automatic run_reset_apb();
+    traffic_set(PORT_DEMAND, 4'b1111, 20, 20, 3);
+    traffic_set(PORT_FLUSH, 4'b1111, 20, 20, 3);
+    lookup_percent = 30;
+    for (int trial = 0; trial < 4; trial++) begin
+      int k = trial;
+      bit [31:0] data;
+      bit error;
+      int waits;
+      set_rate_config(k, 16'(300 + trial), 8'h20, 8'h08, 8'hF0);
+      report_latency(k, 16'(100 + 10 * trial));
+      check_rate(k, " before the register reset");
+
+      // a configuration write cut by the reset
+      fork
+        begin
+          bit [31:0] ignored;
+          apb.transfer(1'b1, reg_addr(k, REG_GAIN), 32'h7F, 4'hF, 3'h0, ignored, error, waits);
+        end
+        apb_reset(4 + trial, 0.7 + trial);
+      join
+
+      // setup phase in the first cycle after the reset
+      repeat (APB_RELEASE_EDGES - 1) @(posedge apb_clk);
+      reg_check(reg_addr(k, REG_TARGET), " in the first cycle after the register reset");
+      reg_check(reg_addr(k, REG_GAIN), " after the register reset");
+      cycles(40);
+      report_latency(k, 16'(500 + trial));
+      check_rate(k, " with the configuration pushed after the register reset");
+    end
+    quiesce();
+  endtask
+
+  task automatic run_credits();
+    int unsigned flush_start;
+    int unsigned demand_start;
+    int figure;
+    line_addr_t probe;
+
+    // flush rate at its floor
+    set_rate_config(0, 16'h0, 8'h1, 8'h1, 8'h1);
+    report_latency(0, 16'hFFFF);
+    check_rate(0, " at the floor");
+
+    // flush lines alone fill no more than the cap
+    close_link(0);
+    flush_start = accepted_to[PORT_FLUSH][0];
+    traffic_set(PORT_FLUSH, 4'b0001);
+    cycles(300);
+    if (accepted_to[PORT_FLUSH][0] - flush_start > FLUSH_CAP + SKID_LINES ||
+        accepted_to[PORT_FLUSH][0] - flush_start < FLUSH_CAP) begin
+      fail($sformatf("channel 0 took %0d flush lines with its link closed, cap %0d",
+                     accepted_to[PORT_FLUSH][0] - flush_start, FLUSH_CAP));
+    end
+
+    // the reserved descriptors still take demand lines
+    for (int i = 0; i < DESCRIPTORS - FLUSH_CAP; i++) begin
+      send(PORT_DEMAND, next_addr(0));
+    end
+    probe = next_addr(1);
+    send(PORT_DEMAND, probe);
+    wait_sent(probe, 400, "demand line behind the reserved descriptors");
+
+    // demand lines at link speed while the flush port stays busy
+    credit_mode[0] = CREDIT_CONTINUOUS;
+    traffic_set(PORT_DEMAND, 4'b0001);
+    cycles(400);
+    demand_start = link_class_lines[0][CLASS_DEMAND];
+    flush_start = link_class_lines[0][CLASS_FLUSH];
+    ch_cycles(0, MEASURE_CYCLES);
+    figure = int'((link_class_lines[0][CLASS_DEMAND] - demand_start) * 1000 / MEASURE_CYCLES);
+    $display("FIGURE demand_link_lines_per_kcycle %0d", figure);
+    $display("flush lines in the same window %0d", link_class_lines[0][CLASS_FLUSH] - flush_start);
+    if (figure < DEMAND_LINK_GOAL) begin
+      fail($sformatf("demand lines left at %0d per 1000 cycles behind throttled flush lines", figure));
+    end
+    traffic_stop();
+    set_rate_config(0, TARGET_RESET, GAIN_RESET, FLOOR_RESET, CEIL_RESET);
+    quiesce();
+  endtask
+
+  task automatic run_bank_pending();
+    // a controller that keeps its banks idle, lines to one bank back to back
+    begin
+      int k = 1;
+      line_addr_t same [$];
+      for (int i = 0; i < 6; i++) begin
+        same.push_back(new_addr(k, 7));
+        send(PORT_DEMAND, same[$]);
+      end
+      wait_sent(same[$], 6 * 80, "lines to one bank behind an idle controller");
+    end
+
+    // no link credit for 100 cycles with a second line to the same bank waiting
+    begin
+      int k = 2;
+      line_addr_t first = new_addr(k, 2);
+      line_addr_t second = new_addr(k, 2);
+      line_addr_t other = new_addr(k, 12);
+      close_link(k);
+      send(PORT_FLUSH, first);
+      send(PORT_FLUSH, second);
+      send(PORT_FLUSH, other);
+      ch_cycles(k, 110);
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_sent(second, 400, "second line to one bank");
+      if (!(link_position(k, model.newest(first).serial) <
+            link_position(k, model.newest(other).serial) &&
+            link_position(k, model.newest(other).serial) <
+            link_position(k, model.newest(second).serial))) begin
+        fail("a line to a pending bank left before a younger line to an idle bank");
+      end
+    end
+
+    // a controller that drops bank idle after each line
+    bank_mode[3] = BANKS_BUSY_AFTER_LINE;
+    credit_mode[3] = CREDIT_RANDOM;
+    credit_percent[3] = 60;
+    for (int i = 0; i < 60; i++) begin
+      send(i % 2 ? PORT_FLUSH : PORT_DEMAND, new_addr(3, rng.below(3)));
+    end
+    lookup_percent = 30;
+    wait_intake_idle();
+    cycles(300);
+    bank_mode[3] = BANKS_IDLE;
+    quiesce();
+  endtask
+
+  task automatic run_apb_regs();
+    bit [31:0] data;
+    bit error;
+    int waits;
+
+    // reset values and paddr[1:0]
+    for (int paddr = 0; paddr < 'h80; paddr += 4) begin
+      reg_check(12'(paddr), " at reset");
+    end
+    reg_check(12'h003, " with paddr[1:0] set");
+    reg_check(12'h069, " with paddr[1:0] set");
+
+    // unmapped space answers at once with an error
+    for (int i = 0; i < 5; i++) begin
+      bit [11:0] unmapped [5] = '{12'h080, 12'h0FC, 12'h100, 12'h7FE, 12'hFFC};
+      bit [11:0] paddr = unmapped[i];
+      reg_read(paddr, data, error, waits);
+      if (error !== 1'b1 || data !== 32'h0 || waits != 0) begin
+        fail($sformatf("read of unmapped %h: %h pslverr %b after %0d waits", paddr, data, error,
+                       waits));
+      end
+      reg_write(paddr, 32'hFFFF_FFFF);
+    end
+
+    // byte strobes on every configuration register
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int index = REG_TARGET; index <= REG_CEIL; index++) begin
+        reg_write(reg_addr(k, index), 32'hA5C3_5A3C ^ 32'(k * 'h1111 + index), 4'b0001);
+        reg_check(reg_addr(k, index), " after a byte 0 write");
+        reg_write(reg_addr(k, index), 32'h1234_5678, 4'b0010);
+        reg_check(reg_addr(k, index), " after a byte 1 write");
+        reg_write(reg_addr(k, index), 32'hFFFF_FFFF, 4'b1100);
+        reg_check(reg_addr(k, index), " after an upper byte write");
+      end
+    end
+
+    // read-only registers refuse writes
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int index = REG_RATE; index <= REG_DEMAND_LINES; index++) begin
+        reg_write(reg_addr(k, index), 32'h0000_0055);
+        reg_check(reg_addr(k, index), " after a refused write");
+      end
+    end
+
+    // rate update arithmetic
+    begin
+      bit [15:0] cases [$] = '{
+        16'd200, 16'd16, 16'd0, 16'd255, 16'd100,
+        16'd200, 16'd16, 16'd0, 16'd255, 16'd300,
+        16'd100, 16'd1, 16'd0, 16'd255, 16'd101,
+        16'd100, 16'd1, 16'd0, 16'd255, 16'd165,
+        16'hFFFF, 16'hFF, 16'd0, 16'hC0, 16'd0,
+        16'd0, 16'hFF, 16'd10, 16'hC0, 16'hFFFF,
+        16'd500, 16'd40, 16'h80, 16'h40, 16'd100,
+        16'd1000, 16'd3, 16'd0, 16'hFF, 16'd37
+      };
+      for (int c = 0; c < cases.size() / 5; c++) begin
+        int k = c % CHANNELS;
+        set_rate_config(k, cases[5*c], 8'(cases[5*c+1]), 8'(cases[5*c+2]), 8'(cases[5*c+3]));
+        report_latency(k, cases[5*c+4]);
+        check_rate(k, $sformatf(" for rate case %0d", c));
+      end
+    end
+
+    // line counters
+    traffic_set(PORT_DEMAND, 4'b1111, 10);
+    traffic_set(PORT_FLUSH, 4'b1111, 10);
+    cycles(300);
+    quiesce();
+  endtask
+
+  task automatic run_random();
+    int phases = 10;
+    for (int phase = 0; phase < phases; phase++) begin
+      int event_kind = rng.below(8);
+      traffic_set(PORT_DEMAND, 4'(rng.range(1, 15)), rng.range(0, 40), rng.range(0, 50),
+                  rng.range(0, 6), rng.range(1, 6));
+      traffic_set(PORT_FLUSH, 4'(rng.range(1, 15)), rng.range(0, 40), rng.range(0, 50),
+                  rng.range(0, 6), rng.range(1, 6));
+      lookup_percent = rng.range(10, 60);
+      for (int k = 0; k < CHANNELS; k++) begin
+        credit_mode[k] = rng.chance(20) ? CREDIT_WITHHELD :
+                         rng.chance(50) ? CREDIT_RANDOM : CREDIT_CONTINUOUS;
+        credit_percent[k] = rng.range(20, 90);
+        credit_window[k] = rng.range(1, LINK_CREDIT_MAX);
+        bank_mode[k] = rng.chance(50) ? BANKS_BUSY_AFTER_LINE : BANKS_IDLE;
+      end
+      cycles(rng.range(150, 400));
+      case (event_kind)
+        0: cache_reset(rng.range(4, 12), 0.05 + 0.001 * rng.below(900));
+        1: begin
+          int k = rng.below(CHANNELS);
+          channel_reset(k, rng.range(4, 12), 0.05 + 0.001 * rng.below(1100));
+        end
+        2: apb_reset(rng.range(4, 6), 0.1 + 0.01 * rng.below(900));
+        3: begin
+          int k = rng.below(CHANNELS);
+          set_rate_config(k, 16'(rng.below(1000)), 8'(rng.below(256)), 8'(rng.below(64)),
+                          8'(rng.range(64, 255)));
+          report_latency(k, 16'(rng.below(2000)));
+          check_rate(k, " in a random run");
+        end
+        default: begin
+          for (int k = 0; k < CHANNELS; k++) begin
+            credit_mode[k] = CREDIT_CONTINUOUS;
+          end
+        end
+      endcase
+      cycles(rng.range(100, 300));
+    end
+    quiesce();
+  endtask
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    $fatal(1, "watchdog");
+  end
+
+  // main
+  initial begin
+    void'($value$plusargs("period_ns=%f", cache_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    rng = new(seed);
+    model = new();
+    model.cache_period = cache_period;
+    model.stale_grace = 20 * cache_period;
+    traffic[0].on = 1'b0;
+    traffic[1].on = 1'b0;
+    fork
+      traffic_process(PORT_DEMAND);
+      traffic_process(PORT_FLUSH);
+      lookup_process();
+    join_none
+
+    // every domain in reset with its clock running
+    repeat (6) @(posedge apb_clk);
+    #0.4;
+    ch_rst_n = 4'b1111;
+    #0.3;
+    cache_rst_n = 1'b1;
+    #0.5;
+    apb_rst_n = 1'b1;
+    reset_done = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    cycles(20);
+
+    case (test_name)
+      "workload": run_workload();
+      "lookup_races": run_lookup_races();
+      "merge_issue": run_merge_issue();
+      "reset_cache": run_reset_cache();
+      "reset_channel": run_reset_channel();
+      "reset_apb": run_reset_apb();
+      "credits": run_credits();
+      "bank_pending": run_bank_pending();
+      "apb_regs": run_apb_regs();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    for (int k = 0; k < CHANNELS; k++) begin
+      errors += controller_errors[k];
+    end
+    $display("FIGURE cycles %0d", cache_edge);
+    $display("lines %0d accepted, %0d lookups (%0d hits)", model.accepted, lookups_done,
+             lookup_hits);
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
