@@ -141,8 +141,13 @@ Design specification and the Interface specification.
        channel, and demand write-backs then enter only as fast as flush lines
        leave, which also stalls the demand port for the other channels.
      - medium
-     - Flush lines may hold at most ``FLUSH_CAP`` (24 of 32) descriptors of a
-       channel, and the rest are kept for demand write-backs.
+     - Flush lines may hold at most ``FLUSH_CAP`` descriptors of a channel,
+       and ``DEMAND_RESERVE`` (12, from the descriptor loop at link speed)
+       stay for demand write-backs. The first testbench run showed the cap
+       alone too weak: flush lines still took every issue slot with no
+       eligible demand line and held the crossing FIFO, so demand lines left
+       at half the link's rate. The flush rate is now a token count that
+       limits flush lines to ``RATE`` per 256 cycles whatever demand does.
      - testbench, run credits
    * - S6
      - The pending flag has no defined clearing event. Waiting for busy then
@@ -153,6 +158,58 @@ Design specification and the Interface specification.
        line's last beat, and pending clears ``PENDING_HOLD`` cycles after the
        cache side sees the line leave, and at a FIFO clear.
      - testbench, run bank_pending
+
+Findings from the first runs
+----------------------------
+
+These came from the testbench, synthesis and the first placement, after the
+plan was fixed, and changed it in the same way as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The bank fold over all 40 address bits has the same parity as
+       ``channel[0] ^ channel[1]``, so each channel sends its lines to only 16
+       of the 32 banks and loses half of its bank parallelism.
+     - medium
+     - The bank fold takes bits 2 to 39 only, which is independent of the
+       channel.
+     - testbench, run workload (banks used per channel)
+   * - F2
+     - Writing a line's data from the head of the staging tears a line when
+       two lines of one channel are granted two cycles apart, because the
+       second line writes before the top sees the first one's commit. Found
+       by the protocol model and by the top's own checks.
+     - high
+     - A write-data register beside the macros, loaded at T2 and T3 by the
+       top's own count.
+     - protocol model (messages), testbench, run merge_issue
+   * - F3
+     - The first placement of the top needed a north band of 49.7 um: about
+       2,000 nets crossed the strip above ``u_channel1`` (whole 552-bit lines
+       from each skid buffer to every buffer, and the lookup's gather of every
+       staging line), against the plan's 960. The half-cycle write data and
+       the lookup's single data register also missed ``cache_clk`` by up to
+       910 ps.
+     - high
+     - Lines move to the staging one beat per cycle, staging lines are
+       compared and captured for lookup beside their buffer, and each buffer
+       pair has its own lookup data register.
+     - top placement, run r03
+   * - F4
+     - Two staging lines per channel hold a line for five cycles, so a channel
+       takes a line only every three cycles and the intake falls short of one
+       line per cycle (977 per 1000).
+     - medium
+     - Three staging lines per channel.
+     - testbench, run workload
 
 The review also checked the following and found them sound: the lookup
 stage table (about 0.84 ns of slack to the E4 data register at SS), intake

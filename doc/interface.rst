@@ -24,15 +24,18 @@ The partition is placed with no parameter override.
      - value
      - meaning
    * - ``DESCRIPTORS``
-     - 32
+     - 34
      - descriptors per channel (accepted range 24 to 48)
    * - ``BUF_AW``
-     - 6
-     - buffer address width, 7 above 32 descriptors
+     - 7
+     - buffer address width, 6 at 32 descriptors or fewer
+   * - ``DEMAND_RESERVE``
+     - 12
+     - descriptors of a channel that only demand write-backs may take
    * - ``FLUSH_CAP``
-     - 24
+     - 22
      - descriptors that flush lines may hold in one channel
-       (``DESCRIPTORS * 3 / 4``)
+       (``DESCRIPTORS - DEMAND_RESERVE``)
    * - ``FIFO_BEATS``
      - 16
      - depth of each crossing FIFO in beats (8 lines)
@@ -229,10 +232,14 @@ the 32 DDR5 banks by fixed XOR folds of the line address:
 .. code-block:: text
 
    channel[1:0] = XOR over k = 0..19 of addr[2k+1:2k]
-   bank[4:0]    = XOR over k = 0..7  of addr[5k+4:5k]
+   bank[4:0]    = XOR over k = 0..7  of addr[5k+6:5k+2]   (bits above 39 read as 0)
 
-For example, address ``40'h12_3456_789A`` goes to channel 1 and bank 25, and
-``40'h80_0000_0000`` to channel 2 and bank 16. The functions
+The bank fold leaves out ``addr[1:0]`` and takes every other bit once, so no
+XOR of bank bits equals a channel bit and every channel spreads its lines over
+all 32 banks. (A fold over all 40 bits would tie the parity of the bank to
+``channel[0] ^ channel[1]`` and leave each channel 16 banks.) For example,
+address ``40'h12_3456_789A`` goes to channel 1 and bank 30, and
+``40'h80_0000_0000`` to channel 2 and bank 4. The functions
 ``channel_hash`` and ``bank_hash`` of ``wbs_pkg`` compute these folds.
 
 Intake
@@ -261,8 +268,8 @@ Channel grant and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A complete line at the head of a skid buffer moves to the write staging of
-its channel when it is granted. The staging holds two lines in arrival
-order. At the edge of the grant the top sends the request (``in_req_valid``,
+its channel when it is granted, one beat per cycle, beat 0 in the grant cycle
+and beat 1 in the next. The staging holds three lines in arrival order. At the edge of the grant the top sends the request (``in_req_valid``,
 address and class) to the partition of that channel. A line for channel ``c``
 is granted only when all of the following hold:
 
@@ -406,21 +413,25 @@ Issue also needs room in the crossing FIFO for a whole line, counting lines
 issued but not yet written, and a free drain. At most one line is issued per
 ``cache_clk`` cycle.
 
-When both classes have an eligible descriptor, the class is chosen by an
-8-bit accumulator ``acc`` (0 after a cache reset) on the channel's flush rate
-``RATE`` (``rate_flush``):
+Flush lines are paced by the channel's flush rate ``RATE`` (``rate_flush``),
+which is a number of flush lines per 256 ``cache_clk`` cycles. A token count
+with eight fraction bits (0 after a cache reset) gains ``rate_flush / 256``
+of a line every cycle and is capped at two lines:
 
 .. code-block:: text
 
-   sum = acc + rate_flush        (9 bits)
-   class = flush if sum[8] = 1, else demand
-   acc = sum[7:0]
+   tokens = min(tokens + rate_flush, 512)      (every cycle, 10 bits)
+   a flush line may issue only while tokens >= 256
+   tokens = tokens - 256                       (at each flush issue)
 
-When only one class is eligible, it is issued and ``acc`` is unchanged. At a
-rate of ``8'h40`` the flush class therefore gets one issue in four while both
-classes wait. Within the chosen class the oldest eligible descriptor
-(allocation order) is issued. A merge keeps the age of the descriptor it
-merges into.
+A flush line that holds a token is issued ahead of a demand line, so the
+flush keeps at least its rate while demand write-backs wait. Demand lines
+take every other issue slot, and a flush line without a token is never
+issued, even on an otherwise idle link. At ``RATE`` = ``8'h40`` flush lines
+leave at most once every four cycles, and above about ``8'h72`` (the link's
+one line per two ``ch_clk`` cycles, 113.8 per 256 ``cache_clk`` cycles) the rate no longer limits them. Within the
+chosen class the oldest eligible descriptor (allocation order) is issued. A
+merge keeps the age of the descriptor it merges into.
 
 Issue sets the bank's pending flag, which keeps the bank out of issue. The
 flag clears ``PENDING_HOLD`` ``cache_clk`` cycles after the cache side has
@@ -630,7 +641,7 @@ Reset of one domain
        staging, the descriptors and the crossing FIFOs. A line whose two
        beats are already in a link's line register is still sent whole.
        ``credits_c`` returns to ``DESCRIPTORS``, ``flush_used_c`` and the
-       class accumulators to 0, and ``RATE``, ``LATENCY`` and the line
+       flush token counts to 0, and ``RATE``, ``LATENCY`` and the line
        counters to their reset values. The working copies of the
        configuration return to their reset values and then take the APB
        values again by the push after the reset. A lookup in flight gets no
@@ -822,9 +833,12 @@ Buffer addressing
 A descriptor's buffer slot is its index. Beat ``b`` of slot ``s`` is at buffer
 address ``{s, b}``. A channel's buffer is four macros written and read at one
 address, and macro ``m`` holds bits ``[64m+63:64m]`` of every beat. The top
-selects the write data from the head of the channel's staging by
-``buf_waddr[0]`` (beat 1 when it is 1, beat 0 otherwise) with every mask bit
-set. The write port is clocked by the inverted ``cache_clk``.
+loads a write-data register beside the macros with beat 0 of the line whose
+request it sent at T0 at edge T2 and with beat 1 at T3, by its own count and
+independent of the staging head (the head leaves only when the top sees
+``in_commit``, after the next line may already be writing). Every mask bit is
+set. The write port is clocked by the inverted ``cache_clk``, so the macros
+sample ``buf_wen``, ``buf_waddr`` and the data half a cycle after T2 and T3.
 
 Request pipeline
 ~~~~~~~~~~~~~~~~

@@ -78,13 +78,23 @@ line register.
 Sizing
 ~~~~~~
 
-``DESCRIPTORS`` is 32, and 24 to 48 is accepted. At 32 or fewer, the buffer of
-a channel is four ``fakeregfile_64x64`` macros (64 words of 64 bits, 32
-lines). Above 32 it is four ``fakeregfile_128x64`` macros, and the buffer
-address grows to 7 bits. The estimates at the first synthesis are 24,000
-cells per partition and 17,000 at the top, or 113,000 in all. After that
-synthesis ``DESCRIPTORS`` is set to the value that comes nearest 24,000 cells
-per partition.
+``DESCRIPTORS`` is 34 (24 to 48 is accepted). At 32 or fewer, the buffer of a
+channel is four ``fakeregfile_64x64`` macros (64 words of 64 bits, 32 lines).
+Above 32 it is four ``fakeregfile_128x64`` macros, and the buffer address grows
+to 7 bits. The estimates before the first synthesis were 24,000 cells per
+partition and 17,000 at the top, or 113,000 in all. The first synthesis gave
+22,842 partition cells at 32 descriptors, 23,775 at 34 and 24,677 at 36, so
+34 was chosen as nearest 24,000 (run r01). The top came to 33,555 cells, about
+twice its estimate, mostly in flops of the skid buffers, staging and lookup
+data path.
+
+Flush lines may hold at most ``FLUSH_CAP`` descriptors of a channel, so that
+``DEMAND_RESERVE`` descriptors stay for demand write-backs whatever the flush
+rate. A descriptor is busy from the request to the free after its line has
+left the link, about 25 ``cache_clk`` cycles (28 ns) when nothing waits. To
+keep the link busy (one line per 2.5 ns) demand lines alone therefore need
+28 / 2.5 = 11.2 descriptors, and ``DEMAND_RESERVE`` is 12. ``FLUSH_CAP`` is
+``DESCRIPTORS - DEMAND_RESERVE``, 22 at 34 descriptors.
 
 Data flow and pipelines
 -----------------------
@@ -95,8 +105,9 @@ Intake
 A line arrives as two 256-bit beats on one intake port. Each port's ready is a
 register, because the 500 ps port budgets leave no room for a path from an
 input to an output, so each port has a skid buffer. A complete line moves to
-the write staging of its channel (two lines, at the top beside the channel's
-SRAMs) when the grant rules of the Interface specification, section Channel
+the write staging of its channel (three lines, at the top beside the channel's
+SRAMs, because a line stays there five cycles and a channel can take a line
+every two) when the grant rules of the Interface specification, section Channel
 grant and credits, allow it, and the request goes to the partition at the same
 edge. The top keeps one intake credit per free descriptor of each channel, and
 a flush cap, so a port stalls only on the channel of its line.
@@ -126,9 +137,9 @@ Scheduler and drain
 
 A descriptor passes through allocated, committed, issued and sent. Each
 cycle the scheduler issues at most one committed, unissued, not merging
-descriptor whose bank is idle and not pending. The class is chosen by an
-accumulator on the channel's flush rate, and the oldest eligible descriptor of
-that class is taken. An age matrix gives the allocation order. Issue sets the
+descriptor whose bank is idle and not pending. Flush lines are paced by
+a token count on the channel's flush rate and go first while they hold a
+token, and the oldest eligible descriptor of the chosen class is taken. An age matrix gives the allocation order. Issue sets the
 bank's pending flag. The controller's bank idle report comes back through
 the link and two synchronizers about 16 cycles after an issue, and without the
 flag the scheduler would issue to the same bank again before the report had
