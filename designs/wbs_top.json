@@ -17,6 +17,8 @@
   "rtl/wbs_intake.sv",
   "rtl/wbs_link.sv",
   "rtl/wbs_lookup.sv",
+  "rtl/wbs_snapshot.sv",
+  "rtl/wbs_lookup_pair.sv",
   "rtl/wbs_rate_ctrl.sv",
   "rtl/wbs_regfile.sv",
   "rtl/wbs_reset_sync.sv",

@@ -3,91 +3,127 @@ module wbs_buffer
 #(
   parameter int STAGE_LINES = 3
 ) (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
 
-  input  logic                                 push,
-  input  logic                                 push_flush,
-  input  logic [1:0][ADDR_W-1:0]               head_addr,
-  input  logic [1:0][2*BEAT_W-1:0]             head_line,
-  input  logic                                 commit,
+  input  logic                               push,
+  input  logic                               push_flush,
+  input  logic [1:0][BEAT_W-1:0]             beat,
 
-  input  logic                                 buf_wen,
-  input  logic [BUF_AW-1:0]                    buf_waddr,
-  input  logic                                 buf_ren,
-  input  logic [BUF_AW-1:0]                    buf_raddr,
-  output logic [BEAT_W-1:0]                    buf_rdata,
+  input  logic                               buf_wen,
+  input  logic [BUF_AW-1:0]                  buf_waddr,
+  input  logic                               buf_ren,
+  input  logic [BUF_AW-1:0]                  buf_raddr,
+  output logic [BEAT_W-1:0]                  buf_rdata,
 
-  output logic [STAGE_LINES-1:0]               stage_valid,
-  output logic [STAGE_LINES-1:0][ADDR_W-1:0]   stage_addr,
-  output logic [STAGE_LINES-1:0][2*BEAT_W-1:0] stage_line
+  output logic [STAGE_LINES-1:0][BEAT_W-1:0] stage_low,
+  output logic [STAGE_LINES-1:0][BEAT_W-1:0] stage_high
 );
 
   logic [STAGE_LINES-1:0] tail;
-  logic [STAGE_LINES-1:0] head;
+  logic [STAGE_LINES-1:0] fill_entry;
+  logic                   fill_high;
+  logic                   fill_flush;
+  logic                   write_low;
+  logic                   write_high;
   logic [STAGE_LINES-1:0] write_entry;
-  logic                   written;
 
-  assign written = buf_wen & buf_waddr[0];
-
-  // staging order, one-hot rings
-  // the entry being written is tracked apart from the head, because the next
-  // line's beat 0 is written while the head still waits for its commit
+  // line order
+  // the partition writes beat 0 at the falling edge after the second edge from
+  // the push and beat 1 a cycle later, and the write register follows that
+  // count without looking at buf_waddr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= STAGE_LINES'(1);
-      head <= STAGE_LINES'(1);
+      fill_high <= 1'b0;
+      write_low <= 1'b0;
+      write_high <= 1'b0;
       write_entry <= STAGE_LINES'(1);
-      stage_valid <= '0;
     end else begin
       if (push) begin
         tail <= {tail[STAGE_LINES-2:0], tail[STAGE_LINES-1]};
       end
-      if (commit) begin
-        head <= {head[STAGE_LINES-2:0], head[STAGE_LINES-1]};
-      end
-      if (written) begin
+      fill_high <= push;
+      write_low <= fill_high;
+      write_high <= write_low;
+      if (write_high) begin
         write_entry <= {write_entry[STAGE_LINES-2:0], write_entry[STAGE_LINES-1]};
       end
-      stage_valid <= (stage_valid | (tail & {STAGE_LINES{push}})) & ~(head & {STAGE_LINES{commit}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_entry <= tail;
+    fill_flush <= push_flush;
   end
 
   // staging entries
-  for (genvar e = 0; e < STAGE_LINES; e++) begin : g_entry
-    logic                entry_clk;
-    logic [ADDR_W-1:0]   addr_q;
-    logic [2*BEAT_W-1:0] line_q;
+  logic [BEAT_W-1:0] arriving;
 
-    wbs_clock_gate u_gate (
+  assign arriving = (fill_high ? fill_flush : push_flush) ? beat[1] : beat[0];
+
+  for (genvar e = 0; e < STAGE_LINES; e++) begin : g_entry
+    logic              low_clk;
+    logic              high_clk;
+    logic [BEAT_W-1:0] low_q;
+    logic [BEAT_W-1:0] high_q;
+
+    wbs_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (push & tail[e]),
       .test_enable (scan_en),
-      .gclk        (entry_clk)
+      .gclk        (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      addr_q <= head_addr[push_flush];
-      line_q <= head_line[push_flush];
+    wbs_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (fill_high & fill_entry[e]),
+      .test_enable (scan_en),
+      .gclk        (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_q <= arriving;
     end
 
-    assign stage_addr[e] = addr_q;
-    assign stage_line[e] = line_q;
+    always_ff @(posedge high_clk) begin
+      high_q <= arriving;
+    end
+
+    assign stage_low[e] = low_q;
+    assign stage_high[e] = high_q;
   end
 
-  // write data
-  logic [2*BEAT_W-1:0] write_line;
-  logic [BEAT_W-1:0]   write_beat;
+  // write data register beside the macros
+  logic [BEAT_W-1:0] write_next;
+  logic [BEAT_W-1:0] write_beat;
+  logic              write_clk;
 
   always_comb begin
-    write_line = '0;
+    write_next = '0;
     for (int e = 0; e < STAGE_LINES; e++) begin
-      write_line = write_line | ({2*BEAT_W{write_entry[e]}} & stage_line[e]);
+      write_next = write_next | ({BEAT_W{write_entry[e]}} & (write_high ? stage_high[e] : stage_low[e]));
     end
   end
 
-  assign write_beat = buf_waddr[0] ? write_line[2*BEAT_W-1:BEAT_W] : write_line[BEAT_W-1:0];
+  wbs_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_low | write_high),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_beat <= write_next;
+  end
+
+  // the partition's write enable and beat must match the beat held above
+  write_enable_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    buf_wen == $past(write_low | write_high));
+
+  write_beat_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !buf_wen || buf_waddr[0] == $past(write_high));
 
   // macros
   wbs_sram u_sram0 (

@@ -35,6 +35,23 @@ module wbs_control
   logic snapshot_ack;
   logic [31:0] snapshot_value;
   logic snapshot_error;
+  logic [CHANNELS-1:0] report_valid;
+  logic [CHANNELS-1:0][LATENCY_W-1:0] report;
+
+  // partition reports
+  // the reports come from as far as the east end of the strip, so they are
+  // registered here before any logic uses them
+  always_ff @(posedge cache_clk) begin
+    if (!cache_rst_n) begin
+      report_valid <= '0;
+    end else begin
+      report_valid <= latency_valid;
+    end
+  end
+
+  always_ff @(posedge cache_clk) begin
+    report <= latency;
+  end
 
   wbs_regfile u_regfile (
     .apb_clk           (apb_clk),
@@ -66,8 +83,8 @@ module wbs_control
   wbs_rate_ctrl u_rate_ctrl (
     .cache_clk         (cache_clk),
     .cache_rst_n       (cache_rst_n),
-    .latency_valid     (latency_valid),
-    .latency           (latency),
+    .latency_valid     (report_valid),
+    .latency           (report),
     .sent_flush        (sent_flush),
     .sent_demand       (sent_demand),
     .rate              (rate_flush),

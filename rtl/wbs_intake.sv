@@ -22,32 +22,35 @@ module wbs_intake
   output logic [CHANNELS-1:0]                              in_req_valid,
   output logic [CHANNELS-1:0][ADDR_W-1:0]                  in_req_addr,
   output logic [CHANNELS-1:0]                              in_req_class,
+  input  logic [CHANNELS-1:0]                              in_commit,
   input  logic [CHANNELS-1:0][1:0]                         in_rtn_demand,
   input  logic [CHANNELS-1:0][1:0]                         in_rtn_flush,
 
-  output logic [1:0][ADDR_W-1:0]                           head_addr,
-  output logic [1:0][2*BEAT_W-1:0]                         head_line,
+  output logic [1:0][BEAT_W-1:0]                           beat,
   output logic [CHANNELS-1:0]                              stage_push,
   output logic [CHANNELS-1:0]                              stage_push_flush,
-  input  logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_valid,
-  input  logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0] stage_addr,
+  output logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_complete,
+  output logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0] stage_addr,
 
   output logic [3:0]                                       skid_complete,
   output logic [3:0][ADDR_W-1:0]                           skid_addr,
-  output logic [3:0][2*BEAT_W-1:0]                         skid_line,
+  output logic [3:0][BEAT_W-1:0]                           skid_low,
+  output logic [3:0][BEAT_W-1:0]                           skid_high,
   output logic [3:0][3:0]                                  skid_newer
 );
 
   localparam int DEMAND = 0;
   localparam int FLUSH = 1;
 
-  logic [1:0]                        head;
-  logic [1:0]                        pop;
-  logic [1:0][1:0]                   complete;
-  logic [1:0][1:0]                   completing;
-  logic [1:0][1:0][ADDR_W-1:0]       slot_addr;
-  logic [1:0][1:0][1:0]              slot_channel;
-  logic [1:0][1:0][2*BEAT_W-1:0]     slot_line;
+  logic [1:0]                  head;
+  logic [1:0]                  moving;
+  logic [1:0]                  grant;
+  logic [1:0][1:0]             complete;
+  logic [1:0][1:0]             completing;
+  logic [1:0][1:0][ADDR_W-1:0] slot_addr;
+  logic [1:0][1:0][1:0]        slot_channel;
+  logic [1:0][1:0][BEAT_W-1:0] slot_low;
+  logic [1:0][1:0][BEAT_W-1:0] slot_high;
 
   // skid buffers
   wbs_skid u_demand_skid (
@@ -59,13 +62,16 @@ module wbs_intake
     .addr         (wbd_addr),
     .data         (wbd_data),
     .last         (wbd_last),
-    .pop          (pop[DEMAND]),
+    .grant        (grant[DEMAND]),
     .head         (head[DEMAND]),
+    .moving       (moving[DEMAND]),
     .complete     (complete[DEMAND]),
     .completing   (completing[DEMAND]),
     .slot_addr    (slot_addr[DEMAND]),
     .slot_channel (slot_channel[DEMAND]),
-    .slot_line    (slot_line[DEMAND])
+    .slot_low     (slot_low[DEMAND]),
+    .slot_high    (slot_high[DEMAND]),
+    .beat         (beat[DEMAND])
   );
 
   wbs_skid u_flush_skid (
@@ -77,25 +83,28 @@ module wbs_intake
     .addr         (wbf_addr),
     .data         (wbf_data),
     .last         (wbf_last),
-    .pop          (pop[FLUSH]),
+    .grant        (grant[FLUSH]),
     .head         (head[FLUSH]),
+    .moving       (moving[FLUSH]),
     .complete     (complete[FLUSH]),
     .completing   (completing[FLUSH]),
     .slot_addr    (slot_addr[FLUSH]),
     .slot_channel (slot_channel[FLUSH]),
-    .slot_line    (slot_line[FLUSH])
+    .slot_low     (slot_low[FLUSH]),
+    .slot_high    (slot_high[FLUSH]),
+    .beat         (beat[FLUSH])
   );
 
   // head of each port
-  logic [1:0]       head_complete;
-  logic [1:0][1:0]  head_channel;
+  logic [1:0]              head_complete;
+  logic [1:0][1:0]         head_channel;
+  logic [1:0][ADDR_W-1:0]  head_addr;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       head_complete[p] = complete[p][head[p]];
       head_channel[p] = slot_channel[p][head[p]];
       head_addr[p] = slot_addr[p][head[p]];
-      head_line[p] = slot_line[p][head[p]];
     end
   end
 
@@ -158,6 +167,63 @@ module wbs_intake
     end
   end
 
+  // staging addresses
+  // the lines are staged beside their macros, but their addresses stay here,
+  // where the hold rule and the lookup compare need them
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_tail;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_head;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_valid;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_added;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_removed;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      stage_added[c] = stage_tail[c] & {STAGE_LINES{stage_push[c]}};
+      stage_removed[c] = stage_head[c] & {STAGE_LINES{in_commit[c]}};
+    end
+  end
+
+  // an entry is complete from the edge after its push, when beat 1 has moved
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_tail <= {CHANNELS{STAGE_LINES'(1)}};
+      stage_head <= {CHANNELS{STAGE_LINES'(1)}};
+      stage_valid <= '0;
+      stage_complete <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (stage_push[c]) begin
+          stage_tail[c] <= {stage_tail[c][STAGE_LINES-2:0], stage_tail[c][STAGE_LINES-1]};
+        end
+        if (in_commit[c]) begin
+          stage_head[c] <= {stage_head[c][STAGE_LINES-2:0], stage_head[c][STAGE_LINES-1]};
+        end
+        stage_valid[c] <= (stage_valid[c] | stage_added[c]) & ~stage_removed[c];
+        stage_complete[c] <= stage_valid[c] & ~stage_removed[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    for (genvar e = 0; e < STAGE_LINES; e++) begin : g_entry
+      logic              entry_clk;
+      logic [ADDR_W-1:0] entry_addr;
+
+      wbs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_added[c][e]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_addr <= stage_push_flush[c] ? head_addr[FLUSH] : head_addr[DEMAND];
+      end
+
+      assign stage_addr[c][e] = entry_addr;
+    end
+  end
+
   // hold rule
   // a removal from staging is seen a cycle late, which only delays a line of that address
   logic [1:0][1:0] hold;
@@ -172,11 +238,11 @@ module wbs_intake
 
         valid_here = stage_valid[slot_channel[p][s]];
         addr_here = stage_addr[slot_channel[p][s]];
-        pushed_same = pop[p] & (head[p] != s[0]) & same_in_port[p];
+        pushed_same = grant[p] & (head[p] != s[0]) & same_in_port[p];
         if (p == DEMAND) begin
-          pushed_same = pushed_same | (pop[FLUSH] & same_pair[s][head[FLUSH]]);
+          pushed_same = pushed_same | (grant[FLUSH] & same_pair[s][head[FLUSH]]);
         end else begin
-          pushed_same = pushed_same | (pop[DEMAND] & same_pair[head[DEMAND]][s]);
+          pushed_same = pushed_same | (grant[DEMAND] & same_pair[head[DEMAND]][s]);
         end
         hold_next[p][s] = pushed_same;
         for (int e = 0; e < STAGE_LINES; e++) begin
@@ -214,6 +280,17 @@ module wbs_intake
     end
   end
 
+  // the returns are summed apart from the grant, which arrives late and only selects
+  logic [CHANNELS-1:0][CREDIT_W-1:0] credits_returned;
+  logic [CHANNELS-1:0][CREDIT_W-1:0] flush_returned;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      credits_returned[c] = credits[c] + CREDIT_W'(returned_demand[c]) + CREDIT_W'(returned_flush[c]);
+      flush_returned[c] = flush_used[c] - CREDIT_W'(returned_flush[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -222,8 +299,8 @@ module wbs_intake
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        credits[c] <= credits[c] - CREDIT_W'(stage_push[c]) + CREDIT_W'(returned_demand[c]) + CREDIT_W'(returned_flush[c]);
-        flush_used[c] <= flush_used[c] + CREDIT_W'(stage_push_flush[c]) - CREDIT_W'(returned_flush[c]);
+        credits[c] <= stage_push[c] ? credits_returned[c] - 1'b1 : credits_returned[c];
+        flush_used[c] <= stage_push_flush[c] ? flush_returned[c] + 1'b1 : flush_returned[c];
       end
     end
   end
@@ -236,6 +313,7 @@ module wbs_intake
   end
 
   // grant per channel
+  // a port whose head is still sending beat 1 is not granted again
   logic [1:0]                want;
   logic [1:0][CHANNELS-1:0]  want_channel;
   logic [CHANNELS-1:0]       tie;
@@ -243,7 +321,7 @@ module wbs_intake
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      want[p] = head_complete[p] & !hold[p][head[p]] & !blocked[p];
+      want[p] = head_complete[p] & !moving[p] & !hold[p][head[p]] & !blocked[p];
     end
     for (int c = 0; c < CHANNELS; c++) begin
       want_channel[DEMAND][c] = want[DEMAND] & (head_channel[DEMAND] == c[1:0]) & demand_room[c];
@@ -252,8 +330,8 @@ module wbs_intake
       stage_push_flush[c] = want_channel[FLUSH][c] & (!want_channel[DEMAND][c] | flush_turn[c]);
       stage_push[c] = want_channel[DEMAND][c] | want_channel[FLUSH][c];
     end
-    pop[DEMAND] = |(stage_push & ~stage_push_flush);
-    pop[FLUSH] = |stage_push_flush;
+    grant[DEMAND] = |(stage_push & ~stage_push_flush);
+    grant[FLUSH] = |stage_push_flush;
   end
 
   // alternation on a tie
@@ -291,7 +369,8 @@ module wbs_intake
       for (int s = 0; s < 2; s++) begin
         skid_complete[2*p+s] = complete[p][s];
         skid_addr[2*p+s] = slot_addr[p][s];
-        skid_line[2*p+s] = slot_line[p][s];
+        skid_low[2*p+s] = slot_low[p][s];
+        skid_high[2*p+s] = slot_high[p][s];
       end
     end
     skid_newer = '0;

@@ -3,39 +3,41 @@ module wbs_lookup
 #(
   parameter int STAGE_LINES = 3
 ) (
-  input  logic                                               clk,
-  input  logic                                               rst_n,
-  input  logic                                               scan_en,
+  input  logic                                             clk,
+  input  logic                                             rst_n,
+  input  logic                                             scan_en,
 
-  input  logic                                               lkp_valid,
-  output logic                                               lkp_ready,
-  input  logic [ADDR_W-1:0]                                  lkp_addr,
-  output logic                                               lkp_rsp_valid,
-  output logic                                               lkp_rsp_hit,
-  output logic [BEAT_W-1:0]                                  lkp_rsp_data,
-  output logic                                               lkp_rsp_last,
+  input  logic                                             lkp_valid,
+  output logic                                             lkp_ready,
+  input  logic [ADDR_W-1:0]                                lkp_addr,
+  output logic                                             lkp_rsp_valid,
+  output logic                                             lkp_rsp_hit,
+  output logic [BEAT_W-1:0]                                lkp_rsp_data,
+  output logic                                             lkp_rsp_last,
 
-  output logic [CHANNELS-1:0]                                lk_valid,
-  output logic [ADDR_W-1:0]                                  lk_addr,
-  input  logic [CHANNELS-1:0]                                lk_hit,
+  output logic [CHANNELS-1:0]                              lk_valid,
+  output logic [ADDR_W-1:0]                                lk_addr,
+  input  logic [CHANNELS-1:0]                              lk_hit,
 
-  input  logic [3:0]                                         skid_complete,
-  input  logic [3:0][ADDR_W-1:0]                             skid_addr,
-  input  logic [3:0][2*BEAT_W-1:0]                           skid_line,
-  input  logic [3:0][3:0]                                    skid_newer,
-  input  logic [CHANNELS-1:0][STAGE_LINES-1:0]               stage_valid,
-  input  logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0]   stage_addr,
-  input  logic [CHANNELS-1:0][STAGE_LINES-1:0][2*BEAT_W-1:0] stage_line,
-  input  logic [CHANNELS-1:0][BEAT_W-1:0]                    buf_rdata
+  input  logic [3:0]                                       skid_complete,
+  input  logic [3:0][ADDR_W-1:0]                           skid_addr,
+  input  logic [3:0][BEAT_W-1:0]                           skid_low,
+  input  logic [3:0][BEAT_W-1:0]                           skid_high,
+  input  logic [3:0][3:0]                                  skid_newer,
+  input  logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_complete,
+  input  logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0] stage_addr,
+  output logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_pick,
+  input  logic [1:0][BEAT_W-1:0]                           pair_data
 );
 
   // e0 request register
   logic       accept;
-  logic       valid_e1;
-  logic [1:0] channel_e0;
   logic       valid_e0;
+  logic       pair_e0;
+  logic [1:0] lkp_channel;
 
   assign accept = lkp_valid & lkp_ready;
+  assign lkp_channel = channel_hash(lkp_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,7 +48,7 @@ module wbs_lookup
       lkp_ready <= !accept;
       valid_e0 <= accept;
       for (int c = 0; c < CHANNELS; c++) begin
-        lk_valid[c] <= accept & (channel_hash(lkp_addr) == c[1:0]);
+        lk_valid[c] <= accept & (lkp_channel == c[1:0]);
       end
     end
   end
@@ -55,59 +57,65 @@ module wbs_lookup
   always_ff @(posedge clk) begin
     if (lkp_ready) begin
       lk_addr <= lkp_addr;
-      channel_e0 <= channel_hash(lkp_addr);
+      pair_e0 <= lkp_channel[1];
     end
   end
 
   // compare with the lines held at the top
   // a complete skid line is newer than any staged line of its address, and
   // staging holds at most one line of an address
-  logic [3:0]                      skid_match;
-  logic [3:0]                      skid_pick;
-  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_pick;
-  logic                            top_match;
-  logic [2*BEAT_W-1:0]             snapshot_next;
+  logic [3:0]                           skid_match;
+  logic [3:0]                           skid_pick_next;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0] stage_pick_next;
+  logic [3:0]                           skid_pick;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       skid_match[i] = skid_complete[i] & (skid_addr[i] == lk_addr);
     end
     for (int i = 0; i < 4; i++) begin
-      skid_pick[i] = skid_match[i] & !(|(skid_match & skid_newer[i]));
+      skid_pick_next[i] = valid_e0 & skid_match[i] & !(|(skid_match & skid_newer[i]));
     end
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < STAGE_LINES; e++) begin
-        stage_pick[c][e] = stage_valid[c][e] & (stage_addr[c][e] == lk_addr) & !(|skid_match);
-      end
-    end
-    top_match = (|skid_match) | (|stage_pick);
-    snapshot_next = '0;
-    for (int i = 0; i < 4; i++) begin
-      snapshot_next = snapshot_next | ({2*BEAT_W{skid_pick[i]}} & skid_line[i]);
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int e = 0; e < STAGE_LINES; e++) begin
-        snapshot_next = snapshot_next | ({2*BEAT_W{stage_pick[c][e]}} & stage_line[c][e]);
+        stage_pick_next[c][e] = valid_e0 & stage_complete[c][e] & (stage_addr[c][e] == lk_addr) & !(|skid_match);
       end
     end
   end
 
+  // the staging picks go to the buffer pairs, which copy the line themselves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_pick <= '0;
+      stage_pick <= '0;
+    end else begin
+      skid_pick <= skid_pick_next;
+      stage_pick <= stage_pick_next;
+    end
+  end
+
   // request pipeline
-  logic       valid_e2;
-  logic       valid_e3;
-  logic       valid_e4;
-  logic       valid_e5;
-  logic       valid_e6;
-  logic [1:0] channel_e1;
-  logic [1:0] channel_e2;
-  logic       top_e1;
-  logic       top_e2;
-  logic       hit_e4;
-  logic       hit_e5;
-  logic       hit_e6;
-  logic [CHANNELS-1:0] lk_hit_e3;
-  logic [1:0] data_channel;
-  logic       data_top;
+  logic                      valid_e1;
+  logic                      valid_e2;
+  logic                      valid_e3;
+  logic                      valid_e4;
+  logic                      valid_e5;
+  logic                      valid_e6;
+  logic                      pair_e1;
+  logic                      pair_e2;
+  logic                      pair_e3;
+  logic                      pair_e4;
+  logic                      pair_e5;
+  logic                      top_e2;
+  logic                      top_e3;
+  logic                      skid_e2;
+  logic                      skid_e3;
+  logic                      skid_e4;
+  logic                      skid_e5;
+  logic [CHANNELS-1:0]       lk_hit_e3;
+  logic                      hit_e4;
+  logic                      hit_e5;
+  logic                      hit_e6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,9 +125,12 @@ module wbs_lookup
       valid_e4 <= 1'b0;
       valid_e5 <= 1'b0;
       valid_e6 <= 1'b0;
-      top_e1 <= 1'b0;
       top_e2 <= 1'b0;
-      data_top <= 1'b0;
+      top_e3 <= 1'b0;
+      skid_e2 <= 1'b0;
+      skid_e3 <= 1'b0;
+      skid_e4 <= 1'b0;
+      skid_e5 <= 1'b0;
       lk_hit_e3 <= '0;
       hit_e4 <= 1'b0;
       hit_e5 <= 1'b0;
@@ -131,84 +142,74 @@ module wbs_lookup
       valid_e4 <= valid_e3;
       valid_e5 <= valid_e4;
       valid_e6 <= valid_e5;
-      top_e1 <= valid_e0 & top_match;
-      top_e2 <= top_e1;
-      if (valid_e2) begin
-        data_top <= top_e2;
-      end
+      top_e2 <= (|skid_pick) | (|stage_pick);
+      top_e3 <= top_e2;
+      skid_e2 <= |skid_pick;
+      skid_e3 <= skid_e2;
+      skid_e4 <= skid_e3;
+      skid_e5 <= skid_e4;
       lk_hit_e3 <= lk_hit;
-      hit_e4 <= valid_e3 & (data_top | (|lk_hit_e3));
+      hit_e4 <= valid_e3 & (top_e3 | (|lk_hit_e3));
       hit_e5 <= hit_e4;
       hit_e6 <= hit_e5;
     end
   end
 
   always_ff @(posedge clk) begin
-    channel_e1 <= channel_e0;
-    channel_e2 <= channel_e1;
-    if (valid_e2) begin
-      data_channel <= channel_e2;
-    end
+    pair_e1 <= pair_e0;
+    pair_e2 <= pair_e1;
+    pair_e3 <= pair_e2;
+    pair_e4 <= pair_e3;
+    pair_e5 <= pair_e4;
   end
 
-  // snapshots
-  // a second copy holds a match until its beat 1 is taken, because the next
-  // request reloads the first copy two cycles after it was loaded
-  logic [2*BEAT_W-1:0] snapshot;
-  logic [2*BEAT_W-1:0] snapshot_held;
-  logic                snapshot_clk;
-  logic                snapshot_held_clk;
+  // skid line copy
+  logic [BEAT_W-1:0] skid_snapshot_low;
+  logic [BEAT_W-1:0] skid_snapshot_high;
 
-  wbs_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (valid_e0),
-    .test_enable (scan_en),
-    .gclk        (snapshot_clk)
+  wbs_snapshot #(
+    .LINES (4)
+  ) u_skid_snapshot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .pick      (skid_pick),
+    .low       (skid_low),
+    .high      (skid_high),
+    .snapshot_low  (skid_snapshot_low),
+    .snapshot_high (skid_snapshot_high)
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    snapshot <= snapshot_next;
-  end
+  // skid data register, in step with the pairs' e4 registers
+  logic [BEAT_W-1:0] skid_data;
+  logic              skid_data_clk;
 
-  wbs_clock_gate u_snapshot_held_gate (
+  wbs_clock_gate u_skid_data_gate (
     .clk         (clk),
-    .enable      (valid_e2 & top_e2),
+    .enable      (skid_e3 | skid_e4),
     .test_enable (scan_en),
-    .gclk        (snapshot_held_clk)
+    .gclk        (skid_data_clk)
   );
 
-  always_ff @(posedge snapshot_held_clk) begin
-    snapshot_held <= snapshot;
+  always_ff @(posedge skid_data_clk) begin
+    skid_data <= skid_e3 ? skid_snapshot_low : skid_snapshot_high;
   end
 
-  // data near the buffers
-  // beat 0 is taken at e4 and beat 1 at e5, selected by the e0 hash and not by the hit
-  logic [BEAT_W-1:0] near_data;
-  logic [BEAT_W-1:0] near_next;
-  logic              near_clk;
+  // e5 data register near the pins, beat 0 at e5 and beat 1 at e6
+  logic [BEAT_W-1:0] pin_data;
+  logic [BEAT_W-1:0] pin_next;
+  logic              pin_pair;
+  logic              pin_clk;
+
+  assign pin_pair = valid_e4 ? pair_e4 : pair_e5;
 
   always_comb begin
-    if (data_top) begin
-      near_next = valid_e4 ? snapshot_held[2*BEAT_W-1:BEAT_W] : snapshot_held[BEAT_W-1:0];
+    if (skid_e4 | skid_e5) begin
+      pin_next = skid_data;
     end else begin
-      near_next = buf_rdata[data_channel];
+      pin_next = pair_data[pin_pair];
     end
   end
-
-  wbs_clock_gate u_near_gate (
-    .clk         (clk),
-    .enable      (valid_e3 | valid_e4),
-    .test_enable (scan_en),
-    .gclk        (near_clk)
-  );
-
-  always_ff @(posedge near_clk) begin
-    near_data <= near_next;
-  end
-
-  // data near the pins
-  logic [BEAT_W-1:0] pin_data;
-  logic              pin_clk;
 
   wbs_clock_gate u_pin_gate (
     .clk         (clk),
@@ -218,7 +219,7 @@ module wbs_lookup
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_data <= near_data;
+    pin_data <= pin_next;
   end
 
   // response registers

@@ -37,6 +37,11 @@ module wbs_rate_ctrl
   logic [CHANNELS-1:0][31:0] flush_lines;
   logic [CHANNELS-1:0][31:0] demand_lines;
   logic [1:0] visit;
+  logic [CHANNELS-1:0] visit_hot;
+  logic visit_report;
+  logic [LATENCY_W-1:0] visit_latency;
+  logic [LATENCY_W-1:0] visit_target;
+  logic [7:0] visit_gain;
   logic take;
   logic take_valid;
   logic [1:0] take_channel;
@@ -91,6 +96,7 @@ module wbs_rate_ctrl
   end
 
   // latency reports, latest wins
+  // a report is used in the cycle it arrives when its channel is visited
   always_ff @(posedge cache_clk) begin
     if (!cache_rst_n) begin
       last_latency <= '0;
@@ -99,9 +105,11 @@ module wbs_rate_ctrl
       for (int k = 0; k < CHANNELS; k++) begin
         if (latency_valid[k]) begin
           last_latency[k] <= latency[k];
-          report_pending[k] <= 1'b1;
-        end else if (take && visit == 2'(k)) begin
+        end
+        if (take && visit_hot[k]) begin
           report_pending[k] <= 1'b0;
+        end else if (latency_valid[k]) begin
+          report_pending[k] <= 1'b1;
         end
       end
     end
@@ -109,16 +117,34 @@ module wbs_rate_ctrl
 
   // channel visit
   // Reports wait while config_stale is set, so the first update after a cache
-  // reset uses the register file's values and not the reset values.
+  // reset uses the register file's values and not the reset values. The
+  // one-hot copy of the visit drives the operand selects.
   always_ff @(posedge cache_clk) begin
     if (!cache_rst_n) begin
       visit <= '0;
+      visit_hot <= CHANNELS'(1);
     end else begin
       visit <= visit + 2'd1;
+      visit_hot <= {visit_hot[CHANNELS-2:0], visit_hot[CHANNELS-1]};
     end
   end
 
-  assign take = report_pending[visit] & ~config_stale;
+  always_comb begin
+    visit_report = 1'b0;
+    visit_latency = '0;
+    visit_target = '0;
+    visit_gain = '0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (visit_hot[k]) begin
+        visit_report = visit_report | report_pending[k] | latency_valid[k];
+        visit_latency = visit_latency | (latency_valid[k] ? latency[k] : last_latency[k]);
+        visit_target = visit_target | work_target[k];
+        visit_gain = visit_gain | work_gain[k];
+      end
+    end
+  end
+
+  assign take = visit_report & ~config_stale;
 
   // latency error
   always_ff @(posedge cache_clk) begin
@@ -131,8 +157,8 @@ module wbs_rate_ctrl
 
   always_ff @(posedge cache_clk) begin
     take_channel <= visit;
-    take_error <= $signed({1'b0, work_target[visit]}) - $signed({1'b0, last_latency[visit]});
-    take_gain <= work_gain[visit];
+    take_error <= $signed({1'b0, visit_target}) - $signed({1'b0, visit_latency});
+    take_gain <= visit_gain;
   end
 
   // multiply by gain

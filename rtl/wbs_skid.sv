@@ -1,21 +1,24 @@
 module wbs_skid
   import wbs_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     scan_en,
-  input  logic                     valid,
-  output logic                     ready,
-  input  logic [ADDR_W-1:0]        addr,
-  input  logic [BEAT_W-1:0]        data,
-  input  logic                     last,
-  input  logic                     pop,
-  output logic                     head,
-  output logic [1:0]               complete,
-  output logic [1:0]               completing,
-  output logic [1:0][ADDR_W-1:0]   slot_addr,
-  output logic [1:0][1:0]          slot_channel,
-  output logic [1:0][2*BEAT_W-1:0] slot_line
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   valid,
+  output logic                   ready,
+  input  logic [ADDR_W-1:0]      addr,
+  input  logic [BEAT_W-1:0]      data,
+  input  logic                   last,
+  input  logic                   grant,
+  output logic                   head,
+  output logic                   moving,
+  output logic [1:0]             complete,
+  output logic [1:0]             completing,
+  output logic [1:0][ADDR_W-1:0] slot_addr,
+  output logic [1:0][1:0]        slot_channel,
+  output logic [1:0][BEAT_W-1:0] slot_low,
+  output logic [1:0][BEAT_W-1:0] slot_high,
+  output logic [BEAT_W-1:0]      beat
 );
 
   logic       tail;
@@ -34,7 +37,7 @@ module wbs_skid
     for (int s = 0; s < 2; s++) begin
       load_low[s] = accept & !last & (tail == s[0]);
       load_high[s] = accept & last & (tail == s[0]) & filled[s];
-      emptying[s] = pop & (head == s[0]);
+      emptying[s] = moving & (head == s[0]);
     end
   end
 
@@ -42,17 +45,21 @@ module wbs_skid
   assign complete_next = (complete | load_high) & ~emptying;
 
   // pointers and slot state
+  // a granted line sends beat 0 in its grant cycle and beat 1 in the next, and
+  // its slot is freed only after beat 1, so that lookup still finds it here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 1'b0;
       tail <= 1'b0;
+      moving <= 1'b0;
       filled <= '0;
       complete <= '0;
       ready <= 1'b0;
     end else begin
       filled <= (filled | load_low) & ~load_high;
-      head <= head ^ pop;
+      head <= head ^ moving;
       tail <= tail ^ (|load_high);
+      moving <= grant;
       complete <= complete_next;
       ready <= !(&complete_next);
     end
@@ -60,12 +67,12 @@ module wbs_skid
 
   // line storage
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic                low_clk;
-    logic                high_clk;
-    logic [ADDR_W-1:0]   addr_q;
-    logic [1:0]          channel_q;
-    logic [BEAT_W-1:0]   low_q;
-    logic [BEAT_W-1:0]   high_q;
+    logic              low_clk;
+    logic              high_clk;
+    logic [ADDR_W-1:0] addr_q;
+    logic [1:0]        channel_q;
+    logic [BEAT_W-1:0] low_q;
+    logic [BEAT_W-1:0] high_q;
 
     wbs_clock_gate u_low_gate (
       .clk         (clk),
@@ -93,7 +100,17 @@ module wbs_skid
 
     assign slot_addr[s] = addr_q;
     assign slot_channel[s] = channel_q;
-    assign slot_line[s] = {high_q, low_q};
+    assign slot_low[s] = low_q;
+    assign slot_high[s] = high_q;
+  end
+
+  // beat bus to the staging
+  always_comb begin
+    if (moving) begin
+      beat = slot_high[head];
+    end else begin
+      beat = slot_low[head];
+    end
   end
 
 endmodule

@@ -147,17 +147,20 @@ module wbs_top
   // registered, and a channel takes a request every other cycle, so three are staged
   localparam int STAGE_LINES = 3;
 
-  logic [1:0][ADDR_W-1:0]                 head_addr;
-  logic [1:0][2*BEAT_W-1:0]               head_line;
-  logic [CHANNELS-1:0]                    stage_push;
-  logic [CHANNELS-1:0]                    stage_push_flush;
-  logic [CHANNELS-1:0][STAGE_LINES-1:0]               stage_valid;
-  logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0]   stage_addr;
-  logic [CHANNELS-1:0][STAGE_LINES-1:0][2*BEAT_W-1:0] stage_line;
-  logic [3:0]                             skid_complete;
-  logic [3:0][ADDR_W-1:0]                 skid_addr;
-  logic [3:0][2*BEAT_W-1:0]               skid_line;
-  logic [3:0][3:0]                        skid_newer;
+  logic [1:0][BEAT_W-1:0]                           intake_beat;
+  logic [CHANNELS-1:0]                              stage_push;
+  logic [CHANNELS-1:0]                              stage_push_flush;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_complete;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0][ADDR_W-1:0] stage_addr;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0]             stage_pick;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0][BEAT_W-1:0] stage_low;
+  logic [CHANNELS-1:0][STAGE_LINES-1:0][BEAT_W-1:0] stage_high;
+  logic [3:0]                                       skid_complete;
+  logic [3:0][ADDR_W-1:0]                           skid_addr;
+  logic [3:0][BEAT_W-1:0]                           skid_low;
+  logic [3:0][BEAT_W-1:0]                           skid_high;
+  logic [3:0][3:0]                                  skid_newer;
+  logic [1:0][BEAT_W-1:0]                           pair_data;
 
   wbs_intake #(
     .STAGE_LINES (STAGE_LINES)
@@ -178,17 +181,18 @@ module wbs_top
     .in_req_valid     (in_req_valid),
     .in_req_addr      (in_req_addr),
     .in_req_class     (in_req_class),
+    .in_commit        (in_commit),
     .in_rtn_demand    (in_rtn_demand),
     .in_rtn_flush     (in_rtn_flush),
-    .head_addr        (head_addr),
-    .head_line        (head_line),
+    .beat             (intake_beat),
     .stage_push       (stage_push),
     .stage_push_flush (stage_push_flush),
-    .stage_valid      (stage_valid),
+    .stage_complete   (stage_complete),
     .stage_addr       (stage_addr),
     .skid_complete    (skid_complete),
     .skid_addr        (skid_addr),
-    .skid_line        (skid_line),
+    .skid_low         (skid_low),
+    .skid_high        (skid_high),
     .skid_newer       (skid_newer)
   );
 
@@ -196,27 +200,57 @@ module wbs_top
   wbs_lookup #(
     .STAGE_LINES (STAGE_LINES)
   ) u_lookup (
-    .clk           (muxed_cache_clk),
-    .rst_n         (cache_rst_n_top),
-    .scan_en       (scan_en),
-    .lkp_valid     (lkp_valid),
-    .lkp_ready     (lkp_ready),
-    .lkp_addr      (lkp_addr),
-    .lkp_rsp_valid (lkp_rsp_valid),
-    .lkp_rsp_hit   (lkp_rsp_hit),
-    .lkp_rsp_data  (lkp_rsp_data),
-    .lkp_rsp_last  (lkp_rsp_last),
-    .lk_valid      (lk_valid),
-    .lk_addr       (lk_addr),
-    .lk_hit        (lk_hit),
-    .skid_complete (skid_complete),
-    .skid_addr     (skid_addr),
-    .skid_line     (skid_line),
-    .skid_newer    (skid_newer),
-    .stage_valid   (stage_valid),
-    .stage_addr    (stage_addr),
-    .stage_line    (stage_line),
-    .buf_rdata     (buf_rdata)
+    .clk            (muxed_cache_clk),
+    .rst_n          (cache_rst_n_top),
+    .scan_en        (scan_en),
+    .lkp_valid      (lkp_valid),
+    .lkp_ready      (lkp_ready),
+    .lkp_addr       (lkp_addr),
+    .lkp_rsp_valid  (lkp_rsp_valid),
+    .lkp_rsp_hit    (lkp_rsp_hit),
+    .lkp_rsp_data   (lkp_rsp_data),
+    .lkp_rsp_last   (lkp_rsp_last),
+    .lk_valid       (lk_valid),
+    .lk_addr        (lk_addr),
+    .lk_hit         (lk_hit),
+    .skid_complete  (skid_complete),
+    .skid_addr      (skid_addr),
+    .skid_low       (skid_low),
+    .skid_high      (skid_high),
+    .skid_newer     (skid_newer),
+    .stage_complete (stage_complete),
+    .stage_addr     (stage_addr),
+    .stage_pick     (stage_pick),
+    .pair_data      (pair_data)
+  );
+
+  // lookup data beside each buffer pair
+  wbs_lookup_pair #(
+    .STAGE_LINES (STAGE_LINES)
+  ) u_lookup_pair0 (
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .lk_valid   (lk_valid[1:0]),
+    .stage_pick (stage_pick[1:0]),
+    .stage_low  (stage_low[1:0]),
+    .stage_high (stage_high[1:0]),
+    .buf_rdata  (buf_rdata[1:0]),
+    .near_data  (pair_data[0])
+  );
+
+  wbs_lookup_pair #(
+    .STAGE_LINES (STAGE_LINES)
+  ) u_lookup_pair1 (
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .lk_valid   (lk_valid[3:2]),
+    .stage_pick (stage_pick[3:2]),
+    .stage_low  (stage_low[3:2]),
+    .stage_high (stage_high[3:2]),
+    .buf_rdata  (buf_rdata[3:2]),
+    .near_data  (pair_data[1])
   );
 
   // rate controller and register file
@@ -247,85 +281,73 @@ module wbs_top
   wbs_buffer #(
     .STAGE_LINES (STAGE_LINES)
   ) u_buffer0 (
-    .clk         (muxed_cache_clk),
-    .rst_n       (cache_rst_n_top),
-    .scan_en     (scan_en),
-    .push        (stage_push[0]),
-    .push_flush  (stage_push_flush[0]),
-    .head_addr   (head_addr),
-    .head_line   (head_line),
-    .commit      (in_commit[0]),
-    .buf_wen     (buf_wen[0]),
-    .buf_waddr   (buf_waddr[0]),
-    .buf_ren     (buf_ren[0]),
-    .buf_raddr   (buf_raddr[0]),
-    .buf_rdata   (buf_rdata[0]),
-    .stage_valid (stage_valid[0]),
-    .stage_addr  (stage_addr[0]),
-    .stage_line  (stage_line[0])
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .push       (stage_push[0]),
+    .push_flush (stage_push_flush[0]),
+    .beat       (intake_beat),
+    .buf_wen    (buf_wen[0]),
+    .buf_waddr  (buf_waddr[0]),
+    .buf_ren    (buf_ren[0]),
+    .buf_raddr  (buf_raddr[0]),
+    .buf_rdata  (buf_rdata[0]),
+    .stage_low  (stage_low[0]),
+    .stage_high (stage_high[0])
   );
 
   wbs_buffer #(
     .STAGE_LINES (STAGE_LINES)
   ) u_buffer1 (
-    .clk         (muxed_cache_clk),
-    .rst_n       (cache_rst_n_top),
-    .scan_en     (scan_en),
-    .push        (stage_push[1]),
-    .push_flush  (stage_push_flush[1]),
-    .head_addr   (head_addr),
-    .head_line   (head_line),
-    .commit      (in_commit[1]),
-    .buf_wen     (buf_wen[1]),
-    .buf_waddr   (buf_waddr[1]),
-    .buf_ren     (buf_ren[1]),
-    .buf_raddr   (buf_raddr[1]),
-    .buf_rdata   (buf_rdata[1]),
-    .stage_valid (stage_valid[1]),
-    .stage_addr  (stage_addr[1]),
-    .stage_line  (stage_line[1])
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .push       (stage_push[1]),
+    .push_flush (stage_push_flush[1]),
+    .beat       (intake_beat),
+    .buf_wen    (buf_wen[1]),
+    .buf_waddr  (buf_waddr[1]),
+    .buf_ren    (buf_ren[1]),
+    .buf_raddr  (buf_raddr[1]),
+    .buf_rdata  (buf_rdata[1]),
+    .stage_low  (stage_low[1]),
+    .stage_high (stage_high[1])
   );
 
   wbs_buffer #(
     .STAGE_LINES (STAGE_LINES)
   ) u_buffer2 (
-    .clk         (muxed_cache_clk),
-    .rst_n       (cache_rst_n_top),
-    .scan_en     (scan_en),
-    .push        (stage_push[2]),
-    .push_flush  (stage_push_flush[2]),
-    .head_addr   (head_addr),
-    .head_line   (head_line),
-    .commit      (in_commit[2]),
-    .buf_wen     (buf_wen[2]),
-    .buf_waddr   (buf_waddr[2]),
-    .buf_ren     (buf_ren[2]),
-    .buf_raddr   (buf_raddr[2]),
-    .buf_rdata   (buf_rdata[2]),
-    .stage_valid (stage_valid[2]),
-    .stage_addr  (stage_addr[2]),
-    .stage_line  (stage_line[2])
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .push       (stage_push[2]),
+    .push_flush (stage_push_flush[2]),
+    .beat       (intake_beat),
+    .buf_wen    (buf_wen[2]),
+    .buf_waddr  (buf_waddr[2]),
+    .buf_ren    (buf_ren[2]),
+    .buf_raddr  (buf_raddr[2]),
+    .buf_rdata  (buf_rdata[2]),
+    .stage_low  (stage_low[2]),
+    .stage_high (stage_high[2])
   );
 
   wbs_buffer #(
     .STAGE_LINES (STAGE_LINES)
   ) u_buffer3 (
-    .clk         (muxed_cache_clk),
-    .rst_n       (cache_rst_n_top),
-    .scan_en     (scan_en),
-    .push        (stage_push[3]),
-    .push_flush  (stage_push_flush[3]),
-    .head_addr   (head_addr),
-    .head_line   (head_line),
-    .commit      (in_commit[3]),
-    .buf_wen     (buf_wen[3]),
-    .buf_waddr   (buf_waddr[3]),
-    .buf_ren     (buf_ren[3]),
-    .buf_raddr   (buf_raddr[3]),
-    .buf_rdata   (buf_rdata[3]),
-    .stage_valid (stage_valid[3]),
-    .stage_addr  (stage_addr[3]),
-    .stage_line  (stage_line[3])
+    .clk        (muxed_cache_clk),
+    .rst_n      (cache_rst_n_top),
+    .scan_en    (scan_en),
+    .push       (stage_push[3]),
+    .push_flush (stage_push_flush[3]),
+    .beat       (intake_beat),
+    .buf_wen    (buf_wen[3]),
+    .buf_waddr  (buf_waddr[3]),
+    .buf_ren    (buf_ren[3]),
+    .buf_raddr  (buf_raddr[3]),
+    .buf_rdata  (buf_rdata[3]),
+    .stage_low  (stage_low[3]),
+    .stage_high (stage_high[3])
   );
 
   // partitions
