@@ -425,9 +425,13 @@ of a line every cycle and is capped at two lines:
    tokens = tokens - 256                       (at each flush issue)
 
 A flush line that holds a token is issued ahead of a demand line, so the
-flush keeps at least its rate while demand write-backs wait. Demand lines
-take every other issue slot, and a flush line without a token is never
-issued, even on an otherwise idle link. At ``RATE`` = ``8'h40`` flush lines
+flush keeps its rate while demand write-backs wait, as long as flush lines
+reach the partition that fast. When both ports feed one saturated channel the
+intake alternates them, which lets flush lines in at about half the link
+(about ``8'h38``), and a higher rate is then not reached. Demand lines take
+all the other issue slots, and a flush line without a token is never issued,
+even on an otherwise idle link. The token count used at an issue is the count
+of that cycle after the rate is added and the cap applied. At ``RATE`` = ``8'h40`` flush lines
 leave at most once every four cycles, and above about ``8'h72`` (the link's
 one line per two ``ch_clk`` cycles, 113.8 per 256 ``cache_clk`` cycles) the rate no longer limits them. Within the
 chosen class the oldest eligible descriptor (allocation order) is issued. A

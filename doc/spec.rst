@@ -53,7 +53,7 @@ placed with no parameter override.
        port
    * - partition
      - scheduler
-     - age order, a pending flag per bank, flush and demand interleave
+     - age order, a pending flag per bank, flush pacing by a token count
    * - partition
      - drain
      - owner of the channel's SRAM read port, lookup reads before drain reads

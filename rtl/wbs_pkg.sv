@@ -4,7 +4,8 @@ package wbs_pkg;
   localparam int DESCRIPTORS = 34;
   localparam int DESC_W = $clog2(DESCRIPTORS);
   localparam int BUF_AW = (DESCRIPTORS > 32) ? 7 : 6;
-  localparam int FLUSH_CAP = DESCRIPTORS * 3 / 4;
+  localparam int DEMAND_RESERVE = 12;
+  localparam int FLUSH_CAP = DESCRIPTORS - DEMAND_RESERVE;
   localparam int CREDIT_W = $clog2(DESCRIPTORS + 1);
 
   // crossing FIFO and link
@@ -34,11 +35,14 @@ package wbs_pkg;
     return fold;
   endfunction
 
+  // the bank fold starts at addr[2] to keep the bank independent of the channel
   function automatic logic [4:0] bank_hash(input logic [ADDR_W-1:0] addr);
+    logic [ADDR_W+1:0] padded;
     logic [4:0] fold;
+    padded = {2'b00, addr};
     fold = '0;
-    for (int k = 0; k < ADDR_W / 5; k++) begin
-      fold = fold ^ addr[5*k +: 5];
+    for (int k = 0; k < (ADDR_W + 3) / 5; k++) begin
+      fold = fold ^ padded[5*k+2 +: 5];
     end
     return fold;
   endfunction

@@ -125,13 +125,40 @@ module wbs_scheduler
     end
   end
 
+  // flush tokens
+  // one line is 256, and the count is capped at two lines
+  localparam int TOKEN_W = RATE_W + 2;
+  localparam logic [TOKEN_W-1:0] TOKEN = TOKEN_W'(1 << RATE_W);
+  localparam logic [TOKEN_W-1:0] TOKEN_CAP = 2 * TOKEN;
+
+  logic [TOKEN_W-1:0] tokens;
+  logic [TOKEN_W-1:0] tokens_sum;
+  logic [TOKEN_W-1:0] tokens_filled;
+  logic               flush_issue;
+
+  assign tokens_sum = tokens + TOKEN_W'(rate);
+  assign tokens_filled = (tokens_sum > TOKEN_CAP) ? TOKEN_CAP : tokens_sum;
+  assign flush_issue = issue && issue_class;
+
+  always_ff @(posedge cache_clk) begin
+    if (!cache_rst_n) begin
+      tokens <= '0;
+    end else if (flush_issue) begin
+      tokens <= tokens_filled - TOKEN;
+    end else begin
+      tokens <= tokens_filled;
+    end
+  end
+
   // class choice
+  // the token is judged on the count of the issue cycle. A pick is only made
+  // in a cycle without an issue, so that count is tokens plus rate, and it
+  // can only grow until the pick issues.
   logic [DESCRIPTORS-1:0] eligible;
   logic [DESCRIPTORS-1:0] demand_eligible;
   logic [DESCRIPTORS-1:0] flush_eligible;
   logic                   any_demand;
   logic                   any_flush;
-  logic [RATE_W:0]        sum;
   logic                   flush_turn;
 
   assign eligible = ready & bank_ready & ~superseding;
@@ -139,7 +166,7 @@ module wbs_scheduler
   assign flush_eligible = eligible & line_class;
   assign any_demand = |demand_eligible;
   assign any_flush = |flush_eligible;
-  assign flush_turn = any_flush && (!any_demand || sum[RATE_W]);
+  assign flush_turn = any_flush && (tokens_sum >= TOKEN);
 
   // oldest eligible line of each class, then the class
   logic [DESCRIPTORS-1:0] oldest;
@@ -161,35 +188,8 @@ module wbs_scheduler
       pick_valid <= 1'b0;
       pick <= '0;
     end else begin
-      pick_valid <= allow && (any_demand || any_flush);
+      pick_valid <= allow && (any_demand || flush_turn);
       pick <= {DESCRIPTORS{allow}} & chosen;
-    end
-  end
-
-  // flush accumulator
-  // it moves only when both classes were eligible and the pick issues. The
-  // sum is registered a cycle ahead, so the class choice starts from a flop.
-  logic [RATE_W-1:0] accumulator;
-  logic [RATE_W-1:0] accumulator_next;
-  logic [RATE_W-1:0] pick_accumulator;
-
-  assign accumulator_next = issue ? pick_accumulator : accumulator;
-
-  always_ff @(posedge cache_clk) begin
-    if (!cache_rst_n) begin
-      accumulator <= '0;
-    end else begin
-      accumulator <= accumulator_next;
-    end
-  end
-
-  always_ff @(posedge cache_clk) begin
-    sum <= {1'b0, accumulator_next} + {1'b0, rate};
-  end
-
-  always_ff @(posedge cache_clk) begin
-    if (allow) begin
-      pick_accumulator <= (any_demand && any_flush) ? sum[RATE_W-1:0] : accumulator;
     end
   end
 
