@@ -325,12 +325,14 @@ proc clock_mux_of {port} {
   return [lindex $muxes 0]
 }
 
+# registers by their RTL name; synthesis appends the kind of flop after a $
 proc inst_named {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "floorplan: no instance $name"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      return $inst
+    }
   }
-  return $inst
+  error "floorplan: no register $name"
 }
 
 set inward [dbu 1.0]
@@ -343,22 +345,22 @@ foreach channel {0 1 2 3} {
   fix_beside [clock_mux_of ch_clk$channel] [list $x [expr {$y + $margin}]]
   lassign [port_centre ch_rst_n$channel] x y
   foreach stage {stage1 stage2} {
-    fix_beside [inst_named "u_clocking.u_ch_rst_sync$channel.u_sync.$stage\$_DFF_P_"] [list $x [expr {$y + $margin}]]
+    fix_beside [inst_named "u_clocking.u_ch_rst_sync$channel.u_sync.$stage"] [list $x [expr {$y + $margin}]]
   }
 }
 
 # cache reset: synchronizer at its pin, first stage at the centre, then one stage beside each partition's pin
 lassign [port_centre cache_rst_n] x y
 foreach stage {stage1 stage2} {
-  fix_beside [inst_named "u_clocking.u_cache_rst_sync.u_sync.$stage\$_DFF_P_"] [list [expr {$x + $inward}] $y]
+  fix_beside [inst_named "u_clocking.u_cache_rst_sync.u_sync.$stage"] [list [expr {$x + $inward}] $y]
 }
 set band_y [expr {$partition_y + $partition_height + [dbu $macro_halo] + $row_height}]
 set centre [expr {$die_width / 2}]
-fix_beside [inst_named "u_clocking.cache_rst_n_centre\$_DFF_P_"] [list $centre $band_y]
-fix_beside [inst_named "u_clocking.cache_rst_n_top\$_DFF_P_"] [list $centre $band_y]
+fix_beside [inst_named "u_clocking.cache_rst_n_centre"] [list $centre $band_y]
+fix_beside [inst_named "u_clocking.cache_rst_n_top"] [list $centre $band_y]
 foreach channel {0 1 2 3} {
   lassign [pin_centre $partitions($channel) cache_rst_n] x
-  fix_beside [inst_named "u_clocking.cache_rst_n_channel\[$channel\]\$_DFF_P_"] [list $x $band_y]
+  fix_beside [inst_named "u_clocking.cache_rst_n_channel\[$channel\]"] [list $x $band_y]
 }
 
 # area left for the top's cells

@@ -18,11 +18,10 @@ set pin_channel 3.24
 set pair_gap 2.16
 set macro_halo 1.08
 
-# North band: the first placement put 2,000 nets across the cut above
-# u_channel1, not the 960 first estimated, because both ports' lines go to
-# both buffer pairs. They are given 75% of the M2, M4 and M6 tracks, and the
-# cache_clk trunk with its repeaters another 4 um.
-set band_nets 2000
+# north band: 993 nets cross the cut above u_channel1 (two 256-bit beat
+# buses, the pair's lookup data, requests, rate links and scan), given 75% of
+# the M2, M4 and M6 tracks; the cache_clk trunk and its repeaters take 4 um more
+set band_nets 993
 set band_track_use 0.75
 set band_layers {M2 M4 M6}
 set clock_trunk_height 4.0
