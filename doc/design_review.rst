@@ -211,6 +211,97 @@ plan was fixed, and changed it in the same way as the findings above.
      - Three staging lines per channel.
      - testbench, run workload
 
+Review of the changes
+---------------------
+
+The changes F1 to F4 and the flush token count were reviewed in the same way
+as the plan, by a reviewer who had no part in them and got the requirements,
+the plan and the changed specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At the reset flush rate, with the flush port sending to two channels,
+       those channels fill their ``FLUSH_CAP`` descriptors and the flush port
+       then runs at the sum of their rates, so the intake falls to about 750
+       lines per 1000 cycles, and one throttled channel slows the flush
+       lines of every other channel.
+     - high
+     - None in the design: a rate limit must back up its port. The
+       specification states that the intake figure holds while every
+       channel's flush rate covers its flush lines, and the workload run
+       sets the rates so.
+     - testbench, runs workload and credits
+   * - C2
+     - A rate of 0 (``FLOOR`` = ``CEIL`` = 0) leaves flush lines without
+       tokens for good; a flush line at the head of the skid buffer then
+       stops the flush port, and a demand copy of its address stops the
+       demand port behind it.
+     - high
+     - The token count gains at least one 256th of a line per cycle, so a
+       rate of 0 counts as 1 and every flush line leaves in bounded time.
+     - testbench, run credits
+   * - C3
+     - The bank fold over bits 2 to 39, each bit once, still ties the bank's
+       parity to ``channel[0] ^ channel[1] ^ addr[0] ^ addr[1]``, so a stream
+       with a stride of four lines reaches only 16 banks per channel.
+     - medium
+     - Bits of each five-bit field are rotated by the field number, and odd
+       fields feed two bank bits; channel and bank are then independent over
+       every window of eight or more address bits.
+     - testbench, run workload (strided stream)
+   * - C4
+     - At a rate above the link (``8'h72``) a flush line with a token always
+       goes first, so a flush stream to one channel starves its demand lines
+       and then, through the reserve, the demand port.
+     - medium
+     - Flush and demand alternate while both are eligible and flush holds a
+       token.
+     - testbench, run credits
+   * - C5
+     - The ``cache_clk`` insertion split was not recomputed for the 604.6 um
+       strip: about 374 ps in the top's trunk and tree against 330, and 21 ps
+       of margin left against 595 ps.
+     - medium
+     - Open: to be settled at the first clock tree of the top (stronger
+       trunk, partition pins toward their pair, or a lower partition target).
+     - top clock-tree run
+   * - C6
+     - A buffer pair's 51 um region cannot hold its staging, write-data and
+       lookup registers (about 2,450 um2 against 1,260 um2 beside the macros).
+     - medium
+     - The top's placement sizes the pair regions from that area; see the
+       run records.
+     - top placement
+   * - C7
+     - The floorplan and clock figures of the documents still gave the first
+       estimates (530 by 88 um, 100 um partitions, 960 nets).
+     - medium
+     - The Specification's Floorplan section and the integration notes give
+       the figures of the placed runs.
+     - documents
+   * - C8
+     - The rate is clamped only when a report arrives, so a new floor on a
+       channel without reports never takes effect.
+     - low
+     - The rate is clamped at every visit of the datapath.
+     - testbench, run apb_regs
+   * - C9
+     - The specification gave the CLEARED dwell as at least 3 cycles, left
+       out the DONE wait, and did not say that departures are ignored until
+       RUN, where the pointer's clear would read as lines sent.
+     - low
+     - The Specification's reset handshake table gives the 4-cycle dwell, the
+       3-cycle wait, and that no departure is counted from REQ until RUN.
+     - protocol model (messages), testbench, run reset_channel
+
 The review also checked the following and found them sound: the lookup
 stage table (about 0.84 ns of slack to the E4 data register at SS), intake
 at one line per cycle, merges against lookups with consecutive writes, hold at

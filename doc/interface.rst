@@ -232,14 +232,19 @@ the 32 DDR5 banks by fixed XOR folds of the line address:
 .. code-block:: text
 
    channel[1:0] = XOR over k = 0..19 of addr[2k+1:2k]
-   bank[4:0]    = XOR over k = 0..7  of addr[5k+6:5k+2]   (bits above 39 read as 0)
+   bank:          for each address bit i from 2 to 39, with field k = (i - 2) / 5
+                  and position p = (i - 2) mod 5 (integer division),
+                  addr[i] is XORed into bank[(p + k) mod 5],
+                  and, when k is odd, also into bank[(p + k + 1) mod 5]
 
-The bank fold leaves out ``addr[1:0]`` and takes every other bit once, so no
-XOR of bank bits equals a channel bit and every channel spreads its lines over
-all 32 banks. (A fold over all 40 bits would tie the parity of the bank to
-``channel[0] ^ channel[1]`` and leave each channel 16 banks.) For example,
-address ``40'h12_3456_789A`` goes to channel 1 and bank 30, and
-``40'h80_0000_0000`` to channel 2 and bank 4. The functions
+A plain fold, in which every bit feeds one bank bit, would tie the parity of
+the bank to the channel, so each channel would reach only 16 banks on the
+strided streams that caches produce. With the rotation and the doubled odd
+fields the seven channel and bank bits are independent over every window of
+eight or more consecutive address bits starting at bit 0 to 32, so a stream
+that varies only those bits still reaches all 32 banks of every channel. For
+example, address ``40'h12_3456_789A`` goes to channel 1 and bank 7, and
+``40'h80_0000_0000`` to channel 2 and bank 17. The functions
 ``channel_hash`` and ``bank_hash`` of ``wbs_pkg`` compute these folds.
 
 Intake
@@ -415,27 +420,37 @@ issued but not yet written, and a free drain. At most one line is issued per
 
 Flush lines are paced by the channel's flush rate ``RATE`` (``rate_flush``),
 which is a number of flush lines per 256 ``cache_clk`` cycles. A token count
-with eight fraction bits (0 after a cache reset) gains ``rate_flush / 256``
-of a line every cycle and is capped at two lines:
+with eight fraction bits (0 after a cache reset) gains that many 256ths of a
+line every cycle, at least one (a rate of 0 counts as 1, so that flush lines
+always make progress), and is capped at two lines:
 
 .. code-block:: text
 
-   tokens = min(tokens + rate_flush, 512)      (every cycle, 10 bits)
+   tokens = min(tokens + max(rate_flush, 1), 512)   (every cycle, 10 bits)
    a flush line may issue only while tokens >= 256
-   tokens = tokens - 256                       (at each flush issue)
+   tokens = tokens - 256                            (at each flush issue)
 
-A flush line that holds a token is issued ahead of a demand line, so the
-flush keeps its rate while demand write-backs wait, as long as flush lines
-reach the partition that fast. When both ports feed one saturated channel the
-intake alternates them, which lets flush lines in at about half the link
-(about ``8'h38``), and a higher rate is then not reached. Demand lines take
-all the other issue slots, and a flush line without a token is never issued,
-even on an otherwise idle link. The token count used at an issue is the count
-of that cycle after the rate is added and the cap applied. At ``RATE`` = ``8'h40`` flush lines
-leave at most once every four cycles, and above about ``8'h72`` (the link's
-one line per two ``ch_clk`` cycles, 113.8 per 256 ``cache_clk`` cycles) the rate no longer limits them. Within the
-chosen class the oldest eligible descriptor (allocation order) is issued. A
-merge keeps the age of the descriptor it merges into.
+The token count used at an issue is the count of that cycle after the rate is
+added and the cap applied. A flush line without a token is never issued, even
+on an otherwise idle link. When a flush line holds a token and a demand line
+is eligible too, the two classes alternate, flush first: a flush issue that
+went ahead of an eligible demand line is followed by a demand issue whenever
+a demand line is still eligible. Flush lines thus keep their rate up to half
+of the issue slots while demand write-backs wait, and demand lines are never
+held back for longer than one flush issue. Demand lines take all the other
+issue slots. Flush lines reach their rate only while they reach the partition
+that fast. When both ports feed one saturated channel the intake alternates
+them, which lets flush lines in at about half the link (about ``8'h38``).
+Within the chosen class the oldest eligible descriptor (allocation order) is
+issued. A merge keeps the class and age of the descriptor it merges into.
+
+A low rate throttles the flush port as a whole, because its lines wait in one
+skid buffer in arrival order: once a channel's flush lines fill its
+``FLUSH_CAP`` descriptors, the flush port takes its next line only as fast as
+that channel's tokens free a descriptor, and a demand line of the same address
+waits behind it by the acceptance order. The intake's throughput figure (one
+line per cycle with both ports on different channels) therefore holds while
+every channel's flush rate covers the flush lines sent to it.
 
 Issue sets the bank's pending flag, which keeps the bank out of issue. The
 flag clears ``PENDING_HOLD`` ``cache_clk`` cycles after the cache side has
@@ -463,8 +478,10 @@ The shift is arithmetic and rounds towards minus infinity (an ``err * GAIN``
 of -1 gives a ``delta`` of -1). ``FLOOR_k`` wins when it is above ``CEIL_k``.
 The new rate reaches ``rate_flush`` within 8 cycles after
 ``rate_latency_valid``. With the reset values (target 200, gain 16, rate 32)
-a report of 100 gives a rate of 57. The rate changes only at an update, so a
-new floor or ceiling takes effect with the next report.
+a report of 100 gives a rate of 57. At every visit without a report the rate
+is clamped again, ``RATE_k = max(FLOOR_k, min(CEIL_k, RATE_k))``, so a new
+floor or ceiling takes effect within 8 cycles of reaching the cache side,
+whether or not the controller sends reports.
 
 Register map
 ------------

@@ -226,13 +226,17 @@ read for exactly that long. The request register at the top (E0) drives the
 address to all four partitions and the request to the owning one. The
 partition registers it (E1), compares it with every descriptor and encodes
 the hit in one cycle (E2), and on a hit drives the read address of beat 0. At
-E3 the macro samples that address and the top registers the hit. Data
-registers near the buffer (E4) and near the pins (E5, E6) carry the beats to
-the response port. Both partition crossings are registered on both sides,
-and neither can be pipelined away. In the same cycle as the partition search,
-the top compares the address with the lines it still holds (skid buffers and
-staging) and takes a snapshot of a match at E1. A match at the top is newer
-and wins.
+E3 the macro samples that address and the top registers the hit. Each buffer
+pair has its own E4 data register beside its macros, which takes the read
+data of the hit's channel, and the centre's E5 register chooses between the
+two pairs. Registers near the pins (E6) carry the beats to the response port.
+Both partition crossings are registered on both sides, and neither can be
+pipelined away. In the same cycle as the partition search, the top compares
+the address with the lines it still holds (skid buffers and staging, whose
+addresses stay at the centre). A staging line that matches is copied beside
+its buffer pair, one beat at E2 and one at E3, and a skid line at the centre,
+so no whole line travels along the strip. A match at the top is newer and
+wins.
 
 The macro read into the E4 register has about 0.84 ns of slack at the slow
 corner. That figure rests on the macro's typical-only timing model (218 ps
@@ -319,29 +323,36 @@ handshake of a request (``creq``, from the cache side) and an acknowledge
      - normal operation
      - the cache reset is asserted, or the channel side is seen in reset
    * - REQ
-     - ``creq`` = 1, no FIFO writes, no issue, the synchronized read pointer
-       is ignored
-     - ``hack`` = 1 is seen
+     - ``creq`` = 1, no FIFO writes, no issue
+     - ``hack`` = 1 is seen and the channel side is not seen in reset
    * - CLEARED
      - clears the write pointer, the reserved room and the issue order,
        abandons a drain in progress, reverts every issued descriptor
-       (shadowed ones are freed, others become unissued and keep their age),
-       and clears every pending flag
-     - after at least 3 cycles, once neither the cache reset nor the channel
-       side's is seen
+       (shadowed ones are released one per cycle afterwards with their
+       credit, others become unissued and keep their age), and clears every
+       pending flag
+     - after 4 cycles, once neither the cache reset nor the channel side's is
+       seen; a channel reset seen here returns to REQ
    * - DONE
      - ``creq`` = 0
-     - ``hack`` = 0 is seen
+     - ``hack`` = 0 is seen in 3 consecutive cycles with no channel reset
+       seen; a channel reset seen here returns to REQ
+
+The cache reset forces REQ from any state. From REQ until RUN the
+synchronized sent pointer is ignored and no departure is counted, because
+the pointer's clear from N to 0 would otherwise read as lines sent.
 
 On the channel side, ``creq`` = 1 stops reading, clears the read pointers and
 a half-filled line register, and raises ``hack``. ``creq`` = 0 lowers ``hack``,
 and reading resumes once the channel is out of reset. ``ch_rst_n`` resets the
 line register, output register, credit counter and port registers, and holds
-``hack`` at 0, so a channel reset completes the handshake after it ends. A
-full line register is still sent whole during a cache reset, but its sending
-no longer moves the cleared sent pointer. A line is never torn by a cache
-reset, and descriptors are held until their line has left, so the lines that a
-channel reset empties from the FIFO are issued again after it.
+``hack`` at 0, so a channel reset completes the handshake after it ends.
+After its own reset the channel side reads nothing until it has seen one
+whole handshake. A full line register is still sent whole during a cache
+reset, but its sending no longer moves the cleared sent pointer. A line is
+never torn by a cache reset, and descriptors are held until their line has
+left, so the lines that a channel reset empties from the FIFO are issued again
+after it.
 
 Crossings
 ~~~~~~~~~
