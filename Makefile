@@ -15,6 +15,7 @@ TOP_DIR := $(BUILD_DIR)/wbs_top
 include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
+include flow/wbs_channel/backend.mk
 include flow/wbs_top/wbs_top.mk
 
 .PHONY: synth-channel synth-top floorplan-channel place-channel ci-flow equivalence-channel \
