@@ -14,8 +14,8 @@ Reference model
 ---------------
 
 The model keeps every line accepted by either intake port as a *copy*, with
-its address, class, both beats and the ``cache_clk`` edge at which its beat 1
-was accepted. Copies of one address are numbered in acceptance order. When
+its address, class, both beats and the ``cache_clk`` edge and time at which
+its beat 1 was accepted. Copies of one address are numbered in acceptance order. When
 both ports complete a line of the same address at one edge, the flush copy
 is numbered first, so the demand copy is the newer one. Each copy records
 how often it has left the link and when it last left.
@@ -51,6 +51,10 @@ these rules:
      - copies accepted before a cache reset are dropped and need not leave,
        and at most one of them (the line already in the link's line
        register) may leave more than 20 cycles after the reset began
+   * - flush pace
+     - over any interval, the flush lines that leave a channel are at most
+       ``FLUSH_BURST_LINES`` more than the channel's ``RATE`` / 256 summed
+       over the ``cache_clk`` cycles of the interval
 
 The lookup answer for a request accepted at E0 is the newest copy whose
 beat 1 was accepted at or before E0. It must hit with that copy's data while
@@ -61,11 +65,26 @@ the specification gives no bound. After the window it must miss. A copy that
 may be sent again after a channel reset keeps the same choice until it has
 left again. Dropped copies must miss.
 
+The flush pace is checked with a token count of the model's own. It gains
+``RATE`` (at least 1) every ``cache_clk`` cycle up to ``FLUSH_BURST_LINES`` lines, and
+each flush line seen on the link takes one line from it, which must be there.
+``FLUSH_BURST_LINES`` is 12: the two lines of tokens that the partition may
+hold, one for the order of gain and issue within a cycle, and the eight lines
+of the crossing FIFO and the link's line register, which may all have been
+issued before the interval began. The partition takes a new rate some cycles
+after the model, so for 64 cycles after any change of the model's rate (a
+report, a clamp to new bounds or a cache reset) the higher of the old and new
+rates is counted. Lines sent again after a channel
+reset are issued again and count as well. The count may only be looser than
+the partition's, never tighter, so a run fails only on a line issued without
+a token.
+
 The register model holds the configuration registers of the APB side and
 their working copies in ``cache_clk``, the rate and the last latency of each
 channel, and the expected line counters. It applies the rate update of the
 Interface specification, section Rate controller, in 64-bit signed
-arithmetic. The line counters are compared with the distinct copies that
+arithmetic, and clamps the rate to the new bounds whenever a configuration
+reaches the cache side. The line counters are compared with the distinct copies that
 left each link since the last cache reset. The comparison is exact for a
 channel without a channel reset since then, and an upper bound otherwise,
 because a line sent twice or a shadowed copy freed by the reset handshake
@@ -83,8 +102,8 @@ Testbench
    * - ``tb/wbs_tb.sv``
      - clocks, resets, the block as ``dut``, monitors, checks and the runs
    * - ``tb/wbs_ref_model.sv``
-     - hash functions, random source, copy history, lookup answer, register
-       model (package ``wbs_ref_model_pkg``)
+     - hash functions, random source, copy history, lookup answer, flush
+       pace, register model (package ``wbs_ref_model_pkg``)
    * - ``tb/wbs_intake_port.sv``
      - one intake driver (used for ``wbd_`` and ``wbf_``), with gaps before
        and between beats
@@ -103,8 +122,15 @@ The four ``ch_clk`` run at 1.25 ns with different phases and ``apb_clk`` at
 drivers keep ``valid`` and the data of a beat until it transfers, and they
 keep presenting during a reset, so the checks see any transfer taken while a
 port should be closed. A line cut by a cache reset is presented again from
-beat 0. The random source is a 64-bit xorshift seeded by ``+seed``, so a run
-is the same in every simulator.
+beat 0. The random source is a 64-bit xorshift seeded by ``+seed``. A run
+repeats exactly in one simulator, but several processes draw from the source
+at one edge, and their order can differ between simulators, so a random run
+is not cycle for cycle the same in both.
+
+New addresses are drawn at random and then set to a wanted bank through
+``addr[6:2]``, which feed the bank bits one to one, and to a wanted channel
+through ``addr[1:0]``, which the bank fold leaves out. Unless a test names a bank, each channel takes the 32 banks
+in turn.
 
 The controller model gives link credits in one of three modes (continuous,
 withheld with single grants, random), never more than ``LINK_CREDIT_MAX``
@@ -149,6 +175,14 @@ Checks in every cycle
    * - busy bank
      - with the dropping controller, no line arrives for a bank that the
        controller shows busy because of an earlier line
+   * - held bank
+     - no line leaves for a bank that ``chK_bank_idle`` has shown busy from
+       two ``ch_clk`` cycles before the line's beat 1 was accepted until the
+       line starts. The bank idle register and its synchronizer take about
+       3.5 ns, and the line cannot be eligible before its commit, at least
+       5.5 ns after that beat, so the bank was seen busy throughout
+   * - flush pace
+     - the model's flush pace rule, at every flush line on every link
    * - ready in reset
      - ``wbd_ready``, ``wbf_ready``, ``lkp_ready``, ``chK_valid``,
        ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` as the Interface
@@ -176,11 +210,18 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
    * - run
      - contents
    * - ``workload``
-     - Both ports busy on lines to different channels (demand to 0 and 1,
-       flush to 2 and 3), new addresses, banks in turn, credits continuous,
-       lookups in 30% of cycles. Intake is measured over 2000 cycles after a
-       300-cycle start. Then both ports send to channel 0 alone, without
-       lookups, and its link is measured over 2000 ``ch_clk0`` cycles.
+     - Every channel's flush rate is raised to ``8'hC0`` (the reset ceiling),
+       where the link and not the rate limits flush lines. Both ports busy on
+       lines to different channels (demand to 0 and 1, flush to 2 and 3),
+       new addresses, banks in turn, credits continuous, lookups in 30% of
+       cycles. Intake is measured over 2000 cycles after a 300-cycle start.
+       Then both ports send to channel 0 alone, without lookups, and its link
+       is measured over 2000 ``ch_clk0`` cycles. Last, the bank map: for each
+       of the five bank bits, channels 0 and 2 hold busy the sixteen banks
+       with that bit at 1 and channels 1 and 3 those with it at 0, and each
+       channel gets four lines to held banks and four to idle ones. The
+       lines to idle banks must leave within 600 cycles, and the others
+       must wait until the banks are released.
    * - ``lookup_races``
      - Lookups in every cycle (two passes, one cycle apart) from the last
        beat of a line to well after its commit, on both ports. The same with
@@ -195,13 +236,25 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        Two lines to one bank and a younger line to another bank, both banks
        released together. The same address on both ports, flush first,
        demand first and in the same cycle, with the channel full and with
-       room. Four copies of one address back to back.
+       room. Four copies of one address back to back. Staged writes: with
+       the link closed, two or three new lines of one channel complete on
+       both ports at one edge, so they are granted two cycles apart and each
+       writes the buffer before the top has seen the commit of the one
+       before. Each line is looked up after its commit, twice, and then
+       leaves on the opened link.
    * - ``reset_cache``
      - Six cache resets in mid-traffic with channel 0's FIFO empty, half
        full and full, after different numbers of lines have passed. A
        register read of ``RATE`` in the reset must fail. Intake and lookup
        are presented through the reset and must be taken at the first edge
-       the specification allows.
+       the specification allows. Then 32 pairs of cache resets, the second
+       asserted 0 to 31 cycles after the first ends, so that some fall one to
+       three cycles after the crossing handshake of the first has completed.
+       Two lines per channel wait at the ports through the second reset and
+       are written into every crossing FIFO as soon as it ends. Last, 16
+       reads of ``RATE`` cut by a cache reset at different points of the
+       snapshot, each of which must return the old rate, the reset rate or
+       an error with 0.
    * - ``reset_channel``
      - Nine channel resets, over all four channels, at three fill levels,
        just after a line has left (so its departure may not have been seen),
@@ -209,8 +262,12 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        given at the first edge that counts, and exactly one line must follow.
        The superseded copy must not leave after the reset. A second reset
        follows a first one after 1 to 16 ``ch_clk`` cycles, while the crossing
-       is still being cleared. Then the intake credits of every channel are
-       counted.
+       is still being cleared. Then 28 cache resets, each followed by a reset
+       of one channel asserted 0 to 27 ``cache_clk`` cycles after the cache
+       reset ends, which covers every cycle of the handshake's CLEARED and
+       DONE states, with lines to that channel and the next written into the
+       FIFO as soon as the cache side runs. Then the intake credits of every
+       channel are counted.
    * - ``reset_apb``
      - Four register resets in mid-traffic, one cutting a configuration
        write. A read at the first edge after each reset returns the reset
@@ -218,10 +275,12 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        configuration.
    * - ``credits``
      - Channel 0 at a flush rate of 1 with its link closed, the flush port
-       always busy. At most ``FLUSH_CAP`` flush lines (plus the skid buffer)
-       may enter, and the reserved descriptors must still take demand lines.
-       Then the link opens and demand lines to channel 0 are measured while
-       the flush port stays busy.
+       always busy. At most ``FLUSH_CAP`` flush lines (plus the two lines of
+       the skid buffer) may enter, and the ``DEMAND_RESERVE`` descriptors
+       must still take demand lines. Then the link opens and demand lines to
+       channel 0 are measured while the flush port stays busy. Last, the
+       rate is set to ``8'h30`` with both ports busy on channel 0, and the
+       flush lines are measured.
    * - ``bank_pending``
      - Six lines to one bank behind a controller that keeps it idle. Two
        lines to one bank and one to another with no link credit for 110
@@ -231,7 +290,11 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
      - Reset values of all 32 registers, ``apb_paddr[1:0]`` ignored, five
        unmapped addresses, byte strobes on every configuration register,
        writes to read-only registers, eight rate updates, and the line
-       counters after traffic.
+       counters after traffic. Then scan mode with ``scan_clk`` held: a
+       line waits on every link and gets a credit, and a read of ``TARGET``
+       is started. For 20 ``apb_clk`` cycles no line may start and
+       ``apb_pready`` must stay 0, and the read must complete correctly once
+       ``scan_mode`` returns to 0.
    * - ``random``
      - Ten phases of random traffic with address reuse, gaps, random credit
        modes, windows and bank behaviour, and one random event per phase: a
@@ -260,14 +323,40 @@ Figures
      - 1000
    * - ``link_lines_per_kcycle``
      - at least 495
-     - 500
+     - 499
    * - ``demand_link_lines_per_kcycle``
-     - at least 450
-     - 253 (fails)
+     - at least 489
+     - 495
+   * - ``flush_link_lines_per_kcycle``
+     - at least 205
+     - 211
 
 Each figure is printed as ``FIGURE name N`` and the run fails below its goal.
 Every run also prints ``FIGURE cycles N``, its length in ``cache_clk``
-cycles.
+cycles. The link figures count lines per 1000 ``ch_clk`` cycles over a
+window of 2000 ``ch_clk`` cycles, which is 2250 ``cache_clk`` cycles.
+
+The goal of ``demand_link_lines_per_kcycle`` follows from the
+specification. The link carries one line per two ``ch_clk`` cycles, 500 per
+1000 cycles. At ``RATE`` = 1 the token count gains 1/256 of a line per
+``cache_clk`` cycle, so at most 2250 / 256 + 2 = 10.8 flush lines leave in
+the window, the 2 being the lines of tokens held at its start. That is 5.4
+per 1000 cycles. ``DEMAND_RESERVE`` is sized in the Specification, section
+Sizing, so that demand lines alone keep the link busy (11.2 descriptors in
+flight at link speed against 12), and demand lines can therefore take
+500 - 5.4 = 494.6 lines per 1000 cycles. As for ``link_lines_per_kcycle``,
+5 lines are allowed for the ends of the window, which gives 489.
+
+The goal of ``flush_link_lines_per_kcycle`` is the rate less the burst of
+the pace rule. At ``RATE`` = ``8'h30`` the flush may take 48 / 256 of a line
+per ``cache_clk`` cycle, 421.9 lines in the window. The flush lines must be
+there to take it. The two ports alternate on one channel, so each gets half
+of the link (0.222 lines per ``cache_clk`` cycle) against the rate's 0.1875,
+and flush lines collect in the descriptors up to ``FLUSH_CAP``. A rate above
+half the link would measure the intake's alternation and not the
+scheduler. With the 12 lines of ``FLUSH_BURST_LINES`` taken off, the goal is
+(421.9 - 12) / 2 = 205 per 1000 cycles. A scheduler that lets demand lines
+go ahead of a flush line holding a token falls below it.
 
 Design review coverage
 ----------------------
@@ -296,24 +385,60 @@ Design review coverage
      - ``reset_cache`` and ``reset_channel``: each reset alone in
        mid-traffic at three fill levels and several pointer values, and the
        first access after it
-   * - second review, case 1
+   * - S1
      - ``merge_issue``: the same address on both ports in either order and
        in one cycle, with the channel full
-   * - second review, case 2
+   * - S2
      - ``lookup_races``: a newer copy whose beats are apart while the old
        copy waits in the FIFO
-   * - second review, case 3
+   * - S3
      - ``merge_issue``: copies of one address back to back, and
        ``reset_channel``: a superseded copy is not sent after a channel reset
-   * - second review, case 4
+   * - S4
      - ``reset_channel``: resets asserted at different phases just after a
        departure, then the intake credit count of every channel
-   * - second review, case 5
-     - ``credits``: ``FLUSH_CAP`` and demand throughput behind a throttled
-       flush stream
-   * - second review, case 6
+   * - S5
+     - ``credits``: ``FLUSH_CAP`` with the link closed, demand throughput
+       behind a flush stream at rate 1, and the flush share at ``8'h30``.
+       The flush pace rule in every run
+   * - S6
      - ``bank_pending``: a controller that keeps the bank idle, a link
        without credit for 110 cycles, and the same-bank check in every run
+   * - F1
+     - ``workload``: the bank map on every channel, and the held-bank check
+       in every run
+   * - F2
+     - ``merge_issue``: staged writes
+   * - F4
+     - ``workload``: ``intake_lines_per_kcycle``
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the Protocol model has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - counterexample
+     - directed test
+   * - write data taken from the staging head
+     - ``merge_issue``, staged writes: lines granted to one channel two
+       cycles apart, each looked up after its commit and then sent, and both
+       must return the line's own beats
+   * - stale acknowledge after a cache reset
+     - ``reset_cache``: a second cache reset 0 to 31 cycles after the first
+       ends, with every FIFO written at once after it
+   * - channel reset during DONE
+     - ``reset_channel``: a channel reset at each of 28 cycles after a cache
+       reset ends, with the FIFO written as soon as the cache side runs
+
+The handshake's states cannot be seen at the ports, so these tests sweep the
+time of the second reset instead. A lost line fails the final check that
+every line has left, a line read from an unwritten FIFO word carries data of
+no accepted copy, and a lost or duplicated intake credit fails the credit
+count that closes ``reset_channel``.
 
 Running
 -------
@@ -323,31 +448,68 @@ Running
 fails. ``make xcheck`` runs the reset check. The simulator and its options
 are set in ``tools/sim.mk``. The bench writes no files and uses no
 hierarchical reference into ``dut``, so the sign-off command can run it on
-the RTL and on netlists. All twelve runs together take about 6 s in
-Verilator.
+the RTL and on netlists. All twelve runs together take about 7 s in
+Verilator and 12 s in the four-state simulator.
 
 Results
 -------
 
+All twelve runs pass in Verilator and in the four-state simulator on the RTL
+with the rotated bank fold, the alternation of flush and demand and the clamp
+at every visit. The figures are those of the table above.
+
+Coverage and mutants were measured by the sign-off command on the full
+bench. Lines and branches count every module once.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 34 22 44
 
-   * - run
+   * - item
      - result
-     - note
-   * - ``credits``
-     - fails
-     - Demand lines leave at 253 per 1000 ``ch_clk`` cycles, and flush lines
-       take the other half of the link although the flush rate is 1. With
-       the flush port idle the same demand stream reaches 497. The reserved
-       descriptors (``DESCRIPTORS`` - ``FLUSH_CAP``) are each busy for about
-       40 cycles, much of it behind flush lines in the crossing FIFO, and a
-       flush line is issued whenever no demand line is eligible, whatever the
-       rate. The cap keeps demand traffic moving but not at link speed.
-   * - every other run
-     - passes
-     - in Verilator and, by its own checks, in the four-state simulator
+     - bar
+   * - lines
+     - 950 of 950 (100%)
+     - 90%
+   * - branches
+     - 322 of 323 (99.7%)
+     - 90%
+   * - mutants, all logic
+     - 28 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20 caught, 1 proved equivalent, 2 set aside
+     - 14 of 20
+
+The mutant figures come from the bench before the snapshot read cut by a
+cache reset was added and before the last change of the bank fold, the
+alternation and the clamp, and were not run again on the RTL that has them.
+The one uncovered branch is a status read that finds the previous snapshot
+still crossing (``wbs_regfile``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant
+     - reason
+   * - ``wbs_regfile``: constant bit of ``read_data`` on a write
+     - It changes ``apb_prdata`` during a write to a configuration register,
+       which the Interface specification leaves free.
+   * - ``wbs_scheduler``: pending hold timer not cleared by a reset or a
+       FIFO clear
+     - A hold started before a clear ends within 16 cycles, and the
+       handshake keeps the scheduler from issuing for longer than that, so
+       the stale end meets no pending flag.
+   * - ``wbs_fifo_reset``: count of CLEARED starting at 1
+     - CLEARED lasts three cycles instead of four. Both pointer synchronizers
+       still settle within three cycles, so no run can see it.
+
+Two earlier survivors were answered with tests: the scan clock multiplexer
+(scan mode with ``scan_clk`` held, in ``apb_regs``) and a data bit of the
+lookup snapshot, which the bench had held at 0 because the low word of every
+beat carried a small serial number. The serial number is now multiplied by an
+odd constant and inverted in beat 1.
 
 Not covered
 -----------
@@ -359,9 +521,19 @@ Not covered
 * The exact cycle in which a merge meets an issue is reached by sweeping the
   release of the bank, not by observing it, because the bench cannot look
   inside the block.
-* The ratio of flush to demand issues at a given rate. Only its effect on
-  throughput is measured.
-* Resets of two domains at the same time.
+* The token count itself. The pace rule bounds the flush lines from above
+  with a burst of 12 lines, and the flush share is measured at one rate, so a
+  count that is off by a line or two, or a cap other than two lines, is not
+  seen.
+* Resets of two domains at the same time. The channel resets of
+  ``reset_channel`` start only after the cache reset has ended.
+* The handshake tests of ``reset_cache`` and ``reset_channel`` have not been
+  seen to fail. Five faults put into a copy of the handshake (no
+  three-cycle wait in DONE, DONE or CLEARED blind to the channel reset
+  state, no read hold after a channel reset, a stale acknowledge taken in
+  reset) all passed every run, because the cache side stays in REQ for
+  the whole of a cache reset of at least four cycles and returns from RUN
+  to REQ on the channel reset state, which masks each of them.
 * Latency reports closer than 16 ``ch_clk`` cycles, which may be dropped, and
   controller reads that make a bank busy without a line.
 * Counter wrap-around and ``apb_pprot``, which is driven at random but has no

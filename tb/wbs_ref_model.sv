@@ -5,7 +5,9 @@ package wbs_ref_model_pkg;
   localparam int ADDR_W = 40;
   localparam int BEAT_W = 256;
   localparam int DESCRIPTORS = wbs_pkg::DESCRIPTORS;
-  localparam int FLUSH_CAP = DESCRIPTORS * 3 / 4;
+  localparam int DEMAND_RESERVE = 12;
+  localparam int FLUSH_CAP = DESCRIPTORS - DEMAND_RESERVE;
+  localparam int FIFO_LINES = 8;
   localparam int PENDING_HOLD = 16;
   localparam int LINK_CREDIT_MAX = 32;
   localparam int BANK_BUSY_DEADLINE = 8;
@@ -13,6 +15,14 @@ package wbs_ref_model_pkg;
 
   // cache cycles after a line's last beat leaves the link in which a lookup may still hit it
   localparam int LOOKUP_WINDOW = 12;
+
+  // flush lines that may leave beyond the rate, from the two lines of tokens, the order of gain
+  // and issue in a cycle, the crossing FIFO and the link's line register
+  localparam int FLUSH_BURST_LINES = 2 + 1 + FIFO_LINES + 1;
+  localparam int TOKEN_LINE = 256;
+
+  // cache cycles for which a rate change is assumed not yet to have reached the partition
+  localparam int RATE_SETTLE_CYCLES = 64;
 
   localparam bit CLASS_DEMAND = 1'b0;
   localparam bit CLASS_FLUSH = 1'b1;
@@ -53,20 +63,18 @@ package wbs_ref_model_pkg;
     return fold;
   endfunction
 
+  // five-bit fields from addr[2], each rotated by its number, odd fields into two bank bits
   function automatic bit [4:0] bank_of(line_addr_t addr);
     bit [4:0] fold = '0;
-    for (int k = 0; k < 8; k++) begin
-      fold ^= addr[5*k +: 5];
+    for (int i = 2; i < ADDR_W; i++) begin
+      int field = (i - 2) / 5;
+      int position = (i - 2) % 5;
+      fold[(position + field) % 5] ^= addr[i];
+      if (field % 2 == 1) begin
+        fold[(position + field + 1) % 5] ^= addr[i];
+      end
     end
     return fold;
-  endfunction
-
-  // both hashes fold every address bit once, so the parity of the bank equals the parity of
-  // the channel number. Each channel therefore sees exactly 16 of the 32 banks.
-  function automatic bit [4:0] channel_bank(int channel, int index);
-    bit [3:0] low = index[3:0];
-    bit parity = ^channel[1:0];
-    return {^low ^ parity, low};
   endfunction
 
   // xorshift, so that every simulator draws the same sequence from one seed
@@ -119,6 +127,7 @@ package wbs_ref_model_pkg;
     beat_t beat0;
     beat_t beat1;
     longint accept_edge;
+    realtime accept_time;
     bit dropped;
     int sends;
     bit sent_class;
@@ -167,11 +176,15 @@ package wbs_ref_model_pkg;
       push();
     endfunction
 
+    // every visit of the rate datapath clamps the rate to the new bounds
     function void push();
       cache_target = target;
       cache_gain = gain;
       cache_floor = floor_rate;
       cache_ceil = ceil_rate;
+      for (int k = 0; k < CHANNELS; k++) begin
+        rate[k] = next_rate(rate[k], 16'h0, 8'h0, cache_floor[k], cache_ceil[k], 16'h0);
+      end
     endfunction
 
     static function bit mapped(bit [11:0] paddr);
@@ -271,12 +284,60 @@ package wbs_ref_model_pkg;
     realtime stale_grace;
     int unsigned link_lines[CHANNELS];
 
+    // flush pace, a token count that is never tighter than the partition's own
+    int pace_tokens[CHANNELS];
+    bit [7:0] pace_rate_last[CHANNELS];
+    bit [7:0] pace_rate_before[CHANNELS];
+    int pace_settle[CHANNELS];
+
     function new();
       regs = new();
       for (int k = 0; k < CHANNELS; k++) begin
         exact_counts[k] = 1'b1;
+        pace_tokens[k] = FLUSH_BURST_LINES * TOKEN_LINE;
+        pace_rate_last[k] = regs.rate[k];
+        pace_rate_before[k] = regs.rate[k];
+        pace_settle[k] = 0;
       end
       cache_reset_time = -1.0e9;
+    endfunction
+
+    function void latency_report(int k, bit [15:0] report);
+      regs.latency_report(k, report);
+    endfunction
+
+    // every cache_clk cycle, where a rate of 0 counts as 1
+    function void pace_tick();
+      for (int k = 0; k < CHANNELS; k++) begin
+        int gain;
+        if (regs.rate[k] != pace_rate_last[k]) begin
+          if (pace_settle[k] == 0 || pace_rate_last[k] > pace_rate_before[k]) begin
+            pace_rate_before[k] = pace_rate_last[k];
+          end
+          pace_settle[k] = RATE_SETTLE_CYCLES;
+          pace_rate_last[k] = regs.rate[k];
+        end
+        gain = regs.rate[k] == 0 ? 1 : int'(regs.rate[k]);
+        if (pace_settle[k] > 0) begin
+          pace_settle[k]--;
+          if (int'(pace_rate_before[k]) > gain) begin
+            gain = int'(pace_rate_before[k]);
+          end
+        end
+        pace_tokens[k] += gain;
+        if (pace_tokens[k] > FLUSH_BURST_LINES * TOKEN_LINE) begin
+          pace_tokens[k] = FLUSH_BURST_LINES * TOKEN_LINE;
+        end
+      end
+    endfunction
+
+    function string pace_flush_line(int k);
+      if (pace_tokens[k] < TOKEN_LINE) begin
+        return $sformatf("flush line beyond the rate %0d (%0d of a line in hand)", regs.rate[k],
+                         pace_tokens[k]);
+      end
+      pace_tokens[k] -= TOKEN_LINE;
+      return "";
     endfunction
 
     function realtime window();
@@ -284,7 +345,7 @@ package wbs_ref_model_pkg;
     endfunction
 
     function line_copy accept(line_addr_t addr, bit line_class, beat_t beat0, beat_t beat1,
-                              longint at_edge, bit in_reset);
+                              longint at_edge, realtime now, bit in_reset);
       line_copy copy = new();
       serial++;
       accepted++;
@@ -294,6 +355,7 @@ package wbs_ref_model_pkg;
       copy.beat0 = beat0;
       copy.beat1 = beat1;
       copy.accept_edge = at_edge;
+      copy.accept_time = now;
       copy.dropped = in_reset;
       if (!lines.exists(addr)) begin
         lines[addr] = new();
@@ -373,6 +435,9 @@ package wbs_ref_model_pkg;
       history.last_sent = found;
       link_lines[channel]++;
       sent = copy;
+      if (line_class == CLASS_FLUSH) begin
+        return pace_flush_line(channel);
+      end
       return "";
     endfunction
 

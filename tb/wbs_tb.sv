@@ -17,11 +17,17 @@ module wbs_tb;
 
   localparam int INTAKE_GOAL = 990;
   localparam int LINK_GOAL = 495;
-  localparam int DEMAND_LINK_GOAL = 450;
+  localparam int DEMAND_LINK_GOAL = 489;
   localparam int MEASURE_CYCLES = 2000;
+  // below half the link, because the ports alternate on one channel
+  localparam bit [7:0] FLUSH_SHARE_RATE = 8'h30;
 
   // flush lines that the port may still hold in its skid buffer beyond the cap
   localparam int SKID_LINES = 2;
+
+  // a bank shown busy this many ch_clk cycles before a line is accepted is seen busy by the
+  // scheduler when the line commits
+  localparam int BUSY_MARGIN_CYCLES = 2;
 
   localparam int PORT_DEMAND = 0;
   localparam int PORT_FLUSH = 1;
@@ -363,7 +369,7 @@ module wbs_tb;
     end
     partial_valid[port] = 1'b0;
     void'(model.accept(partial_addr[port], port == PORT_FLUSH, partial_beat0[port], data,
-                       cache_edge, !cache_rst_n));
+                       cache_edge, $realtime, !cache_rst_n));
     accepted_lines[port]++;
     accepted_to[port][channel_of(partial_addr[port])]++;
   endfunction
@@ -374,6 +380,7 @@ module wbs_tb;
     bit expect_last;
     beat_t expect_data;
     cache_edge++;
+    model.pace_tick();
     if (!cache_rst_n) begin
       cache_low_edges++;
       cache_high_edges = 0;
@@ -501,14 +508,27 @@ module wbs_tb;
     bit line_class;
     beat_t line_beat0;
     realtime line_start;
+    realtime line_idle_seen;
+    realtime idle_seen [BANKS];
     int low_edges = 0;
     int bank;
+
+    initial begin
+      for (int b = 0; b < BANKS; b++) begin
+        idle_seen[b] = 0.0;
+      end
+    end
 
     always @(posedge ch_clk[k]) begin
       if (!ch_rst_n[k]) begin
         low_edges++;
       end else begin
         low_edges = 0;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (ch_bank_idle[k][b] === 1'b1) begin
+          idle_seen[b] = $realtime;
+        end
       end
 
       if (reset_done) begin
@@ -535,6 +555,7 @@ module wbs_tb;
           line_class = ch_class[k];
           line_beat0 = ch_data[k];
           line_start = $realtime;
+          line_idle_seen = idle_seen[bank];
 
           // a second line to a bank cannot follow sooner than the pending hold plus the
           // read-pointer synchronizer (2 cycles) and the issue and SRAM reads (3 cycles).
@@ -564,6 +585,10 @@ module wbs_tb;
                                    sent);
           if (reason != "") begin
             fail($sformatf("ch%0d: %s", k, reason));
+          end
+          if (sent != null && sent.accept_time - line_idle_seen > BUSY_MARGIN_CYCLES * CH_PERIOD) begin
+            fail($sformatf("ch%0d: line %h to bank %0d left, and the controller has shown the bank busy since %0.3f ns, before the line was accepted at %0.3f ns",
+                           k, line_addr, bank, line_idle_seen, sent.accept_time));
           end
           if (sent != null) begin
             link_class_lines[k][line_class]++;
@@ -630,35 +655,34 @@ module wbs_tb;
     repeat (count) @(posedge ch_clk[k]);
   endtask
 
-  function automatic line_addr_t new_addr(int channel, int bank_index);
+  // addr[6:2] feed the bank bits one to one and addr[1:0] no bank bit, so they set the
+  // bank and then the channel
+  function automatic line_addr_t new_addr(int channel, int bank);
     line_addr_t addr;
-    bit [4:0] bank = channel_bank(channel, bank_index);
     do begin
       bit [63:0] draw = rng.next();
       addr = draw[ADDR_W-1:0];
-      addr[4:0] ^= bank_of(addr) ^ bank;
-      // bits 5 and 10 fold into the same bank bit, so this toggles only the channel
-      if (channel_of(addr) != 2'(channel)) begin
-        addr[5] ^= 1'b1;
-        addr[10] ^= 1'b1;
-      end
+      addr[6:2] ^= bank_of(addr) ^ 5'(bank);
+      addr[1:0] ^= channel_of(addr) ^ 2'(channel);
     end while (used_addr.exists(addr));
     used_addr[addr] = 1'b1;
     return addr;
   endfunction
 
   function automatic line_addr_t next_addr(int channel);
-    int index = bank_cursor[channel];
-    bank_cursor[channel] = (index + 1) % 16;
-    return new_addr(channel, index);
+    int bank = bank_cursor[channel];
+    bank_cursor[channel] = (bank + 1) % BANKS;
+    return new_addr(channel, bank);
   endfunction
 
   function automatic void send(int port, line_addr_t addr, int gap_before = 0, int gap_between = 0);
     beat_t beat0 = rng.beat();
     beat_t beat1 = rng.beat();
     data_serial++;
-    beat0[31:0] = data_serial;
-    beat1[31:0] = data_serial;
+
+    // an odd multiplier keeps the word unique and sets its upper bits too
+    beat0[31:0] = data_serial * 32'h9E37_79B1;
+    beat1[31:0] = ~beat0[31:0];
     if (port == PORT_DEMAND) begin
       demand_port.push(addr, beat0, beat1, gap_before, gap_between);
     end else begin
@@ -891,7 +915,7 @@ module wbs_tb;
   task automatic report_latency(int k, bit [15:0] value);
     latency_value[k] = value;
     latency_requests[k]++;
-    model.regs.latency_report(k, value);
+    model.latency_report(k, value);
     ch_cycles(k, 40);
   endtask
 
@@ -1083,6 +1107,13 @@ module wbs_tb;
       credit_window[k] = LINK_CREDIT_MAX;
     end
 
+    // flush rate at the ceiling, where the link limits flush lines and the rate does not
+    for (int k = 0; k < CHANNELS; k++) begin
+      reg_write(reg_addr(k, REG_FLOOR), 32'(CEIL_RESET));
+      report_latency(k, 16'(k));
+      check_rate(k, " at the ceiling");
+    end
+
     // both ports on different channels, every bank in turn
     traffic_set(PORT_DEMAND, 4'b0011);
     traffic_set(PORT_FLUSH, 4'b1100);
@@ -1108,7 +1139,54 @@ module wbs_tb;
     if (figure < LINK_GOAL) begin
       fail($sformatf("link %0d lines per 1000 cycles, goal %0d", figure, LINK_GOAL));
     end
+    traffic_stop();
+    wait_intake_idle();
+    check_bank_map();
     quiesce();
+  endtask
+
+  // half of the banks held busy per bank bit, in both polarities
+  task automatic check_bank_map();
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      line_addr_t waiting [$];
+      line_addr_t leaving [$];
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          forced_busy[k][b] = b[bit_index] ^ k[0];
+        end
+      end
+      cycles(8);
+
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int i = 0; i < 4; i++) begin
+          int bank = rng.below(BANKS);
+          int port = (i + k) % 2 ? PORT_FLUSH : PORT_DEMAND;
+          bank[bit_index] = ~k[0];
+          waiting.push_back(new_addr(k, bank));
+          send(port, waiting[$]);
+          bank[bit_index] = k[0];
+          leaving.push_back(new_addr(k, bank));
+          send(port, leaving[$]);
+        end
+      end
+      foreach (leaving[i]) begin
+        wait_sent(leaving[i], 600, $sformatf("line to an idle bank, bank bit %0d", bit_index));
+      end
+      cycles(40);
+      foreach (waiting[i]) begin
+        if (model.newest(waiting[i]).sends != 0) begin
+          fail($sformatf("line %h to busy bank %0d left, bank bit %0d", waiting[i],
+                         bank_of(waiting[i]), bit_index));
+        end
+      end
+
+      for (int k = 0; k < CHANNELS; k++) begin
+        forced_busy[k] = '0;
+      end
+      foreach (waiting[i]) begin
+        wait_sent(waiting[i], 600, "line to a released bank");
+      end
+    end
   endtask
 
   task automatic run_lookup_races();
@@ -1192,9 +1270,8 @@ module wbs_tb;
     // merge against issue: the bank turns idle at every offset around a merge
     for (int offset = 0; offset < 14; offset++) begin
       int k = offset % 2;
-      int bank_index = offset % 16;
-      bit [4:0] bank = channel_bank(k, bank_index);
-      line_addr_t addr = new_addr(k, bank_index);
+      int bank = (offset * 9) % BANKS;
+      line_addr_t addr = new_addr(k, bank);
       forced_busy[k][bank] = 1'b1;
       send(PORT_DEMAND, addr);
       cycles(20);
@@ -1223,11 +1300,11 @@ module wbs_tb;
     // two oldest lines to one bank, a younger line to another: the younger issues second
     for (int trial = 0; trial < 2; trial++) begin
       int k = 3;
-      bit [4:0] bank_a = channel_bank(k, 3 + trial);
-      bit [4:0] bank_c = channel_bank(k, 9 + trial);
-      line_addr_t first = new_addr(k, 3 + trial);
-      line_addr_t second = new_addr(k, 3 + trial);
-      line_addr_t third = new_addr(k, 9 + trial);
+      int bank_a = 3 + 17 * trial;
+      int bank_c = 9 + 17 * trial;
+      line_addr_t first = new_addr(k, bank_a);
+      line_addr_t second = new_addr(k, bank_a);
+      line_addr_t third = new_addr(k, bank_c);
       int port = trial == 0 ? PORT_DEMAND : PORT_FLUSH;
       int position [3];
       forced_busy[k][bank_a] = 1'b1;
@@ -1297,7 +1374,41 @@ module wbs_tb;
       end
       wait_lookups_idle();
     end
+
+    check_staged_writes();
     quiesce();
+  endtask
+
+  // lines completed on both ports at one edge are granted two cycles apart, so each writes the
+  // buffer before the top has seen the commit of the one before, and is then read back by
+  // lookups after its commit and by the drain
+  task automatic check_staged_writes();
+    for (int trial = 0; trial < 4; trial++) begin
+      int k = trial;
+      line_addr_t staged [$];
+      close_link(k);
+      for (int i = 0; i < 2 + trial % 2; i++) begin
+        staged.push_back(next_addr(k));
+      end
+      foreach (staged[i]) begin
+        send((i + trial / 2) % 2 ? PORT_DEMAND : PORT_FLUSH, staged[i]);
+      end
+      foreach (staged[i]) begin
+        look_repeatedly(staged[i], 2);
+      end
+      cycles(24);
+      wait_lookups_idle();
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (staged[i]) begin
+          lookup_port.push(staged[i]);
+        end
+      end
+      wait_lookups_idle();
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      foreach (staged[i]) begin
+        wait_sent(staged[i], 400, "staged line");
+      end
+    end
   endtask
 
   // fill channel k's crossing: 0 empty, 1 half, 2 full, after a number of lines has passed
@@ -1372,7 +1483,56 @@ module wbs_tb;
       cycles(150);
       traffic_stop();
     end
+
+    check_reset_after_handshake();
+    check_snapshot_cut();
     quiesce();
+  endtask
+
+  // a status read whose snapshot is crossing when a cache reset begins may complete either way
+  task automatic check_snapshot_cut();
+    for (int delay = 0; delay < 48; delay += 3) begin
+      int k = (delay / 3) % CHANNELS;
+      bit [11:0] paddr = reg_addr(k, REG_RATE);
+      bit [31:0] earlier_rate = expected_read(paddr);
+      bit [31:0] data;
+      bit error;
+      int waits;
+      fork
+        reg_read(paddr, data, error, waits);
+        begin
+          cycles(delay);
+          cache_reset(5, 0.1 + 0.01 * delay);
+        end
+      join
+      if (waits >= 0 && !(error === 1'b1 && data === 32'h0) &&
+          !(error === 1'b0 && (data === earlier_rate || data === 32'(RATE_RESET)))) begin
+        fail($sformatf("RATE read cut by a cache reset: %h pslverr %b, expected %h or an error",
+                       data, error, earlier_rate));
+      end
+      cycles(CACHE_RELEASE_EDGES + 20);
+    end
+  endtask
+
+  // a second cache reset at every gap after the first, so that some fall just after the
+  // crossing handshake of the first has completed, with lines waiting at the ports
+  task automatic check_reset_after_handshake();
+    for (int gap = 0; gap < 32; gap++) begin
+      wait_intake_idle();
+      cache_reset(4, 0.1 + 0.02 * gap);
+      cycles(gap);
+      fork
+        cache_reset(4 + gap % 3, 0.2 + 0.01 * gap);
+        begin
+          @(negedge cache_rst_n);
+          for (int k = 0; k < CHANNELS; k++) begin
+            send(PORT_DEMAND, next_addr(k));
+            send(PORT_FLUSH, next_addr(k));
+          end
+        end
+      join
+      cycles(40);
+    end
   endtask
 
   task automatic run_reset_channel();
@@ -1435,10 +1595,33 @@ module wbs_tb;
       cycles(40);
     end
     quiesce();
+    check_channel_reset_in_handshake();
+    quiesce();
     for (int k = 0; k < CHANNELS; k++) begin
       audit_intake_credits(k);
     end
     quiesce();
+  endtask
+
+  // a channel reset at every cycle from the end of a cache reset through the handshake that
+  // follows it, with lines written into the FIFO as soon as the cache side runs
+  task automatic check_channel_reset_in_handshake();
+    for (int offset = 0; offset < 28; offset++) begin
+      int k = offset % CHANNELS;
+      wait_intake_idle();
+      cache_reset(4, 0.15 + 0.01 * offset);
+      fork
+        begin
+          cycles(offset);
+          channel_reset(k, 4 + offset % 3, 0.05 + 0.04 * (offset % 7));
+        end
+        for (int i = 0; i < 3; i++) begin
+          send(i % 2 ? PORT_FLUSH : PORT_DEMAND, next_addr(k));
+          send(i % 2 ? PORT_DEMAND : PORT_FLUSH, next_addr((k + 1) % CHANNELS));
+        end
+      join
+      cycles(60);
+    end
   endtask
 
   task automatic run_reset_apb();
@@ -1517,6 +1700,28 @@ module wbs_tb;
     if (figure < DEMAND_LINK_GOAL) begin
       fail($sformatf("demand lines left at %0d per 1000 cycles behind throttled flush lines", figure));
     end
+
+    // flush lines keep their rate ahead of a saturating demand stream
+    set_rate_config(0, 16'h0, 8'h1, FLUSH_SHARE_RATE, FLUSH_SHARE_RATE);
+    report_latency(0, 16'hFFFF);
+    check_rate(0, " at the flush share rate");
+    cycles(400);
+    demand_start = link_class_lines[0][CLASS_DEMAND];
+    flush_start = link_class_lines[0][CLASS_FLUSH];
+    ch_cycles(0, MEASURE_CYCLES);
+    begin
+      real rate_lines = real'(MEASURE_CYCLES) * CH_PERIOD / cache_period *
+                        real'(FLUSH_SHARE_RATE) / real'(TOKEN_LINE);
+      int goal = int'((rate_lines - real'(FLUSH_BURST_LINES)) * 1000.0 / real'(MEASURE_CYCLES));
+      figure = int'((link_class_lines[0][CLASS_FLUSH] - flush_start) * 1000 / MEASURE_CYCLES);
+      $display("FIGURE flush_link_lines_per_kcycle %0d", figure);
+      $display("demand lines in the same window %0d",
+               link_class_lines[0][CLASS_DEMAND] - demand_start);
+      if (figure < goal) begin
+        fail($sformatf("flush lines left at %0d per 1000 cycles at rate %h, goal %0d", figure,
+                       FLUSH_SHARE_RATE, goal));
+      end
+    end
     traffic_stop();
     set_rate_config(0, TARGET_RESET, GAIN_RESET, FLOOR_RESET, CEIL_RESET);
     quiesce();
@@ -1528,7 +1733,7 @@ module wbs_tb;
       int k = 1;
       line_addr_t same [$];
       for (int i = 0; i < 6; i++) begin
-        same.push_back(new_addr(k, 7));
+        same.push_back(new_addr(k, 23));
         send(PORT_DEMAND, same[$]);
       end
       wait_sent(same[$], 6 * 80, "lines to one bank behind an idle controller");
@@ -1539,7 +1744,7 @@ module wbs_tb;
       int k = 2;
       line_addr_t first = new_addr(k, 2);
       line_addr_t second = new_addr(k, 2);
-      line_addr_t other = new_addr(k, 12);
+      line_addr_t other = new_addr(k, 28);
       close_link(k);
       send(PORT_FLUSH, first);
       send(PORT_FLUSH, second);
@@ -1638,6 +1843,59 @@ module wbs_tb;
     traffic_set(PORT_FLUSH, 4'b1111, 10);
     cycles(300);
     quiesce();
+
+    check_scan_freeze();
+    quiesce();
+  endtask
+
+  // with scan_mode at 1 and scan_clk held, every functional clock of the block stops
+  task automatic check_scan_freeze();
+    bit [31:0] data;
+    bit error;
+    int waits;
+    int started [CHANNELS];
+    bit [11:0] paddr = reg_addr(1, REG_TARGET);
+    bit [31:0] expect_data = expected_read(paddr);
+
+    // a line waits for a credit on every link
+    for (int k = 0; k < CHANNELS; k++) begin
+      close_link(k);
+      send(PORT_DEMAND, next_addr(k));
+    end
+    wait_intake_idle();
+    cycles(60);
+    for (int k = 0; k < CHANNELS; k++) begin
+      started[k] = lines_started[k];
+    end
+
+    @(negedge apb_clk);
+    scan_mode = 1'b1;
+    for (int k = 0; k < CHANNELS; k++) begin
+      credit_grants[k] += 1;
+    end
+    fork
+      apb.transfer(1'b0, paddr, 32'h0, 4'h0, 3'h0, data, error, waits);
+      begin
+        repeat (20) begin
+          @(posedge apb_clk);
+          if (apb_pready !== 1'b0) begin
+            fail("register port answered in scan mode with scan_clk held");
+          end
+        end
+        for (int k = 0; k < CHANNELS; k++) begin
+          if (lines_started[k] != started[k]) begin
+            fail($sformatf("ch%0d sent a line in scan mode with scan_clk held", k));
+          end
+        end
+        @(negedge apb_clk);
+        scan_mode = 1'b0;
+      end
+    join
+    if (waits < 0 || error !== 1'b0 || data !== expect_data) begin
+      fail($sformatf("read of %h after scan mode: %h pslverr %b after %0d waits, expected %h",
+                     paddr, data, error, waits, expect_data));
+    end
+    links_open();
   endtask
 
   task automatic run_random();
@@ -1701,6 +1959,13 @@ module wbs_tb;
     model.stale_grace = 20 * cache_period;
     traffic[0].on = 1'b0;
     traffic[1].on = 1'b0;
+
+    // hash examples
+    if (channel_of(40'h12_3456_789A) != 2'd1 || bank_of(40'h12_3456_789A) != 5'd7 ||
+        channel_of(40'h80_0000_0000) != 2'd2 || bank_of(40'h80_0000_0000) != 5'd17) begin
+      fail("the bench's hash functions miss the worked examples");
+    end
+
     fork
       traffic_process(PORT_DEMAND);
       traffic_process(PORT_FLUSH);
