@@ -486,9 +486,9 @@ A north band runs the full length above the partitions and buffers. It holds
 the intake, lookup and response logic at its centre below their pins, and
 carries every east-west net of the top, because the partitions own M1 to M6
 beneath it and M6 is the last horizontal layer the top may route. Its height
-comes from a track count at the busiest cut, above ``u_channel1``, where about
-960 nets cross (both intake data buses, the lookup response, the requests,
-the rate links and scan).
+comes from a track count at the busiest cut, above ``u_channel1``, where 993
+nets cross after the strip rework (both intake beat buses, the lookup
+response, the requests, the rate links and scan).
 
 .. list-table::
    :header-rows: 1
@@ -508,10 +508,17 @@ the rate links and scan).
      - 15.6
    * - total
      -
-     - 58.6, or 44 at 75% use
+     - 58.6, or 37 at 63% use
 
-The 960 nets need 960 / 44 = 22 um. The ``cache_clk`` trunk (double width on
-M6) and the repeater rows bring the band to 26 um.
+Not every track can take a crossing net. The band also carries the wiring of
+its own cells, and the M6 straps and the via stacks of the M5 straps take
+tracks. The share was measured on the global route of the placed top. At 75%
+the router was asked for 17% more than it had at the busiest cut, and at 64%
+for 2% more, so 63% is used. The 993 nets then need 993 / 37 = 27 um, and the
+``cache_clk`` trunk (double width on M6) and its repeater rows bring the band
+to 31 um (115 rows). The placement target density of the top is 0.55, because
+the intake's cells at 0.60 left a few columns of the band's centre short of
+tracks.
 
 Outline
 ~~~~~~~
@@ -551,6 +558,18 @@ the north band (26 um), the partitions (60 um) and a south band of seven rows
 (about 2 um) for the top's port buffers of the channel ports, or 88 um. The
 strip is therefore about 530 by 88 um (6.0 to 1).
 
+The first synthesis changed these figures. The partition is 118 by 72 um,
+because a 2x2 block of ``fakeregfile_128x64`` is 67 um high, and the buffer
+pair is 51 um wide. The strip is 604.6 by 109.4 um (5.5 to 1). A 6 to 1
+strip of this width would leave 23 um for the band, which cannot carry the
+993 nets.
+
+The register file and the rate controller are fenced in the west end, clear
+of ``u_channel0``. The fence is as wide as the west end and hangs from the top
+of the core, so that the rate links leave it
+straight into the band. Its height is set from the cell area of the two units
+at 50% utilization (about 48 um for 343 um² of cells).
+
 Pins
 ~~~~
 
@@ -559,7 +578,9 @@ North pins keep the cache's order, west to east: ``wbd_``, ``wbf_``, the
 pins, which take about 90 um at two M5 pitches each. Each channel port
 (``chK_``, about 350 pins), its ``ch_clkK`` and ``ch_rst_nK`` stand on the south
 edge beneath partition K. The APB port, the other clocks, the other resets and
-scan are at the west end.
+scan are at the west end, packed from the top at 0.432 um in the order
+``cache_clk``, ``cache_rst_n``, the APB port with its clock and reset, then
+scan. The APB port thus enters the fence from the side.
 
 Clock plan
 ----------

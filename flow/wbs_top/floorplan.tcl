@@ -192,12 +192,14 @@ foreach port $north_ports {
 }
 
 set west_ports [ports_matching $west_order]
-set west_step [expr {[microns $core_height] / [llength $west_ports]}]
-set y [expr {[microns [expr {$margin + $core_height}]] - $west_step / 2}]
+set y [expr {[microns [expr {$margin + $core_height}]] - $west_pin_pitch / 2}]
+if {$y - [llength $west_ports] * $west_pin_pitch < [microns $margin]} {
+  error "floorplan: [llength $west_ports] west pins do not fit at a pitch of $west_pin_pitch um"
+}
 foreach port $west_ports {
   place_pin -pin_name $port -layer $west_layer -location [list 0 $y] \
     -pin_size {0.192 0.024} -force_to_die_boundary
-  set y [expr {$y - $west_step}]
+  set y [expr {$y - $west_pin_pitch}]
 }
 
 # each channel port straight beneath the partition pin that it feeds or is fed by
@@ -228,23 +230,37 @@ foreach bterm [$block getBTerms] {
 
 set swapped [swap_scan_flops $scan_enable]
 
-# west end fence
-set region [odb::dbRegion_create $block west_end]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $margin $margin [expr {$partition_x(0) + $partition_width / 2}] [expr {$margin + $core_height}]
-set group [odb::dbGroup_create $region west_end]
-set fenced 0
+# west end fence, sized from the cells it holds and kept off u_channel0
+set fenced {}
+set fenced_area 0
 foreach inst [$block getInsts] {
   foreach pattern $west_end_cells {
     if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr fenced
+      lappend fenced $inst
+      set master [$inst getMaster]
+      incr fenced_area [expr {[$master getWidth] * [$master getHeight]}]
       break
     }
   }
 }
-if {$fenced == 0} {
+if {[llength $fenced] == 0} {
   error "floorplan: the west end fence holds no instance"
+}
+
+# The fence hangs from the top of the core, so that the rate links leave it
+# straight into the band.
+set fence_width [expr {$partition_x(0) - $margin}]
+set fence_rows [expr {int(ceil($fenced_area / ($fence_utilization * $fence_width * $row_height)))}]
+set fence_bottom [expr {$margin + $core_height - $fence_rows * $row_height}]
+if {$fence_bottom < $margin} {
+  error "floorplan: the west end fence needs [microns [expr {$fence_rows * $row_height}]] um, more than the core height"
+}
+set region [odb::dbRegion_create $block west_end]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $margin $fence_bottom $partition_x(0) [expr {$margin + $core_height}]
+set group [odb::dbGroup_create $region west_end]
+foreach inst $fenced {
+  $group addInst $inst
 }
 
 # Clock muxes and reset stages are fixed beside the pins they serve before
@@ -393,7 +409,8 @@ puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "row_area_um2 [format %.1f $row_area]"
 puts $report "utilization [format %.3f [expr {$cell_area / $row_area}]]"
 puts $report "scan_flops $swapped"
-puts $report "west_end_cells $fenced"
+puts $report "west_end_cells [llength $fenced]"
+puts $report "west_end_fence_um [format {%.3f %.3f} [microns $fence_width] [microns [expr {$fence_rows * $row_height}]]] cell_area_um2 [format %.1f [expr {$fenced_area / double($dbu * $dbu)}]]"
 close $report
 
 save_stage floorplan

@@ -8,6 +8,7 @@ load_stage pdn
 source flow/common/kit.tcl
 read_constraints $::env(SDC_FILE)
 source flow/common/rc.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
 
@@ -15,6 +16,7 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 check_endpoints
 save_stage global_place
@@ -48,6 +50,38 @@ foreach clock [all_clocks] {
 }
 close $summary
 
+# cells, threshold share and utilization of the top's own cells
+set block [ord::get_db_block]
+set cells 0
+set slvt_cells 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr row_area [expr {[$box dx] * [$box dy]}]
+}
+set slvt_share [expr {double($slvt_cells) / $cells}]
+set summary [open $::env(LAYOUT_DIR)/place.cells.rpt w]
+puts $summary "cells $cells"
+puts $summary [format "slvt_cells %d share %.3f" $slvt_cells $slvt_share]
+puts $summary [format "utilization %.3f" [expr {double($cell_area) / $row_area}]]
+close $summary
+if {$slvt_share > $slvt_share_limit} {
+  error [format "placement: SLVT cells are %.1f%% of the top's cells, above %.0f%%" \
+    [expr {100 * $slvt_share}] [expr {100 * $slvt_share_limit}]]
+}
+
 write_verilog $::env(LAYOUT_DIR)/place.v
 save_stage place
 
@@ -57,6 +91,7 @@ utl::redirectStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $::env(LAYOUT_DIR)/place.overflow.rpt
 set log [utl::redirectStringEnd]
 puts -nonewline $log
+write_guides $::env(LAYOUT_DIR)/place.guide
 set start [string first "Final congestion report" $log]
 if {$start < 0} {
   error "congestion: the router printed no final congestion report"

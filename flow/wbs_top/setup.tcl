@@ -19,17 +19,21 @@ set pair_gap 2.16
 set macro_halo 1.08
 
 # north band: 993 nets cross the cut above u_channel1 (two 256-bit beat
-# buses, the pair's lookup data, requests, rate links and scan), given 75% of
-# the M2, M4 and M6 tracks; the cache_clk trunk and its repeaters take 4 um more
+# buses, the pair's lookup data, requests, rate links and scan). Given 75% of
+# the M2, M4 and M6 tracks, the global route asked 17% more than the router
+# had at the busiest full cut of the band, and given 64%, still 2% more at
+# one cut, so the nets get 0.64 / 1.02 of the tracks. The cache_clk trunk and
+# its repeaters take 4 um more.
 set band_nets 993
-set band_track_use 0.75
+set band_track_use 0.63
 set band_layers {M2 M4 M6}
 set clock_trunk_height 4.0
 
-# The register file and rate controller are fenced at the west end. The
-# staging is left to the placer: fenced beside its macros, it overfilled the
-# band above them.
+# The register file and rate controller are fenced at the west end, half
+# full at the start to leave room for repair. The staging is left to the
+# placer: fenced beside its macros, it overfilled the band above them.
 set west_end_cells {u_control.*}
+set fence_utilization 0.5
 
 # pins
 set north_layer M5
@@ -42,10 +46,15 @@ set north_order {
   lkp_valid lkp_ready lkp_addr*
   lkp_rsp_valid lkp_rsp_hit lkp_rsp_last lkp_rsp_data*
 }
+
+# The west pins are packed from the top, the APB port first, so that the bus
+# meets the fence from the side rather than up through its lower edge.
+set west_pin_pitch 0.432
 set west_order {
-  cache_clk cache_rst_n scan_clk scan_mode scan_en scan_in* scan_out*
+  cache_clk cache_rst_n
   apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*
   apb_prdata* apb_pready apb_pslverr
+  scan_clk scan_mode scan_en scan_in* scan_out*
 }
 set scan_enable scan_en
 
@@ -56,4 +65,17 @@ set supply_pin_layer M9
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_layer M6
-set place_density 0.60
+
+# The intake's cells below the north pins filled the band's centre to the
+# placement target of 0.60 and left a few of its columns short of tracks by
+# 1 to 2%, so the target is 0.55.
+set place_density 0.55
+
+# Long top nets run in the band on M4 and M6 and drop on M5, so signal wires
+# are estimated on M4 and M5 rather than at the kit's mean of all layers.
+set signal_wire_layers {M4 M5}
+
+# setup repair aims past zero for the clock tree and routes to come, and the
+# threshold swaps it makes stay under the specification's SLVT share
+set setup_margin 20
+set slvt_share_limit 0.28

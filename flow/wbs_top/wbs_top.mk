@@ -7,7 +7,7 @@ TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/w
 .PHONY: floorplan-top place-top channel-views
 
 floorplan-top: $(TOP_DIR)/floorplan.odb
-place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png $(TOP_DIR)/congestion.png
 channel-views: $(CHANNEL_LEF) $(CHANNEL_LIB)
 
 # partition abstract and slow-corner timing view at the placement stage
@@ -39,3 +39,17 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/wbs_top/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) DEF_FILE=$(TOP_DIR)/place.def IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/wbs_top/picture.tcl > $(TOP_DIR)/place.picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/place.picture.log; exit 1; }
+
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/place.odb flow/wbs_top/congestion_map.py
+	@env DEF_FILE=$(TOP_DIR)/place.def GUIDE_FILE=$(TOP_DIR)/place.guide IMAGE_FILE=$@ \
+	  MACRO_LEFS="$(CHANNEL_LEF) $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef)" \
+	  python3 flow/wbs_top/congestion_map.py
+
+# the top is drawn finer than the partition, so its pictures are also scaled down
+runs/wbs_top_place.png: $(TOP_DIR)/place.png
+	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
+
+runs/wbs_top_congestion.png: $(TOP_DIR)/congestion.png
+	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
+
+pictures: runs/wbs_top_congestion.png
