@@ -35,14 +35,20 @@ package wbs_pkg;
     return fold;
   endfunction
 
-  // the bank fold starts at addr[2] to keep the bank independent of the channel
+  // fields of five bits from addr[2] are rotated by their number and odd fields
+  // feed two bank bits, because a plain fold ties the bank parity to the channel
   function automatic logic [4:0] bank_hash(input logic [ADDR_W-1:0] addr);
-    logic [ADDR_W+1:0] padded;
     logic [4:0] fold;
-    padded = {2'b00, addr};
+    int field;
+    int position;
     fold = '0;
-    for (int k = 0; k < (ADDR_W + 3) / 5; k++) begin
-      fold = fold ^ padded[5*k+2 +: 5];
+    for (int i = 2; i < ADDR_W; i++) begin
+      field = (i - 2) / 5;
+      position = (i - 2) % 5;
+      fold[(position + field) % 5] = fold[(position + field) % 5] ^ addr[i];
+      if (field % 2 == 1) begin
+        fold[(position + field + 1) % 5] = fold[(position + field + 1) % 5] ^ addr[i];
+      end
     end
     return fold;
   endfunction

@@ -147,18 +147,20 @@ module wbs_rate_ctrl
   assign take = visit_report & ~config_stale;
 
   // latency error
+  // every visit runs through the datapath, and a visit without a report gets
+  // a gain of 0, which leaves the rate as it is and only clamps it again
   always_ff @(posedge cache_clk) begin
     if (!cache_rst_n) begin
       take_valid <= 1'b0;
     end else begin
-      take_valid <= take;
+      take_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge cache_clk) begin
     take_channel <= visit;
     take_error <= $signed({1'b0, visit_target}) - $signed({1'b0, visit_latency});
-    take_gain <= visit_gain;
+    take_gain <= take ? visit_gain : '0;
   end
 
   // multiply by gain

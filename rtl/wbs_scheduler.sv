@@ -38,10 +38,11 @@ module wbs_scheduler
   endfunction
 
   // flush rate register
+  // a rate of 0 counts as 1, so that a flush line always earns its token
   logic [RATE_W-1:0] rate;
 
   always_ff @(posedge cache_clk) begin
-    rate <= rate_flush;
+    rate <= (rate_flush == '0) ? RATE_W'(1) : rate_flush;
   end
 
   // picked line
@@ -159,6 +160,8 @@ module wbs_scheduler
   logic [DESCRIPTORS-1:0] flush_eligible;
   logic                   any_demand;
   logic                   any_flush;
+  logic                   demand_turn;
+  logic                   pick_passed_demand;
   logic                   flush_turn;
 
   assign eligible = ready & bank_ready & ~superseding;
@@ -166,7 +169,18 @@ module wbs_scheduler
   assign flush_eligible = eligible & line_class;
   assign any_demand = |demand_eligible;
   assign any_flush = |flush_eligible;
-  assign flush_turn = any_flush && (tokens_sum >= TOKEN);
+  assign flush_turn = any_flush && (tokens_sum >= TOKEN) && !(demand_turn && any_demand);
+
+  // alternation with demand
+  // a flush issue that passed an eligible demand line gives the next issue to
+  // demand, if a demand line is still eligible at that pick
+  always_ff @(posedge cache_clk) begin
+    if (!cache_rst_n) begin
+      demand_turn <= 1'b0;
+    end else if (issue) begin
+      demand_turn <= pick_passed_demand;
+    end
+  end
 
   // oldest eligible line of each class, then the class
   logic [DESCRIPTORS-1:0] oldest;
@@ -186,9 +200,11 @@ module wbs_scheduler
   always_ff @(posedge cache_clk) begin
     if (!cache_rst_n) begin
       pick_valid <= 1'b0;
+      pick_passed_demand <= 1'b0;
       pick <= '0;
     end else begin
       pick_valid <= allow && (any_demand || flush_turn);
+      pick_passed_demand <= allow && flush_turn && any_demand;
       pick <= {DESCRIPTORS{allow}} & chosen;
     end
   end
