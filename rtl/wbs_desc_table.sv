@@ -74,6 +74,7 @@ module wbs_desc_table
   logic              request_valid;
   logic [ADDR_W-1:0] request_addr;
   logic              request_class;
+  logic [BANK_W-1:0] request_bank;
 
   always_ff @(posedge cache_clk) begin
     if (!cache_rst_n) begin
@@ -87,6 +88,7 @@ module wbs_desc_table
     if (in_req_valid) begin
       request_addr <= in_req_addr;
       request_class <= in_req_class;
+      request_bank <= bank_hash(in_req_addr);
     end
   end
 
@@ -97,7 +99,6 @@ module wbs_desc_table
   logic [DESCRIPTORS-1:0] allocate;
   logic                   merge;
   logic [DESC_W-1:0]      request_slot;
-  logic [BANK_W-1:0]      request_bank;
 
   always_comb begin
     for (int i = 0; i < DESCRIPTORS; i++) begin
@@ -111,7 +112,6 @@ module wbs_desc_table
   assign merge = |merge_hit;
   assign allocate = {DESCRIPTORS{request_valid && !merge}} & free_first;
   assign request_slot = merge ? encode(merge_hit) : encode(free_first);
-  assign request_bank = bank_hash(request_addr);
 
   // entry fields
   // the lowest free entry takes every request's address, merge or not. It is
