@@ -2,10 +2,9 @@ Integration notes
 =================
 
 Reedling-WBS is placed twice on the processor, once for each group of four
-DDR5 channels. Each copy is a strip of about 530 by 88 um between the cache
-slice row to the north and the memory controller row to the south, with its
-four partitions each above the controller of its channel. The outline is a
-first estimate and is fixed from the first synthesis. The ports and their
+DDR5 channels. Each copy is a strip of 604.6 by 109.4 um (the placed top of run r05)
+between the cache slice row to the north and the memory controller row to the
+south, with its four partitions each above the controller of its channel. The ports and their
 protocols are given in the Interface specification, and the floorplan in the
 Design specification.
 
@@ -14,8 +13,8 @@ Placement
 
 Both copies are placed in R0, so that the north pins keep the cache's order
 and channel K of a copy lies beneath its partition K. The abstract is
-written for that orientation only. At the first estimate the partitions
-occupy these spans, measured from the west edge of the strip:
+written for that orientation only. The partitions occupy these spans,
+measured from the west edge of the strip (run r05):
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +24,16 @@ occupy these spans, measured from the west edge of the strip:
      - span (um)
      - south edge pins
    * - ``u_channel0``
-     - 16 to 116
+     - 16.4 to 134.5
      - ``ch0_``, ``ch_clk0``, ``ch_rst_n0``
    * - ``u_channel1``
-     - 166 to 266
+     - 185.4 to 303.5
      - ``ch1_``, ``ch_clk1``, ``ch_rst_n1``
    * - ``u_channel2``
-     - 278 to 378
+     - 315.4 to 433.4
      - ``ch2_``, ``ch_clk2``, ``ch_rst_n2``
    * - ``u_channel3``
-     - 428 to 528
+     - 484.4 to 602.4
      - ``ch3_``, ``ch_clk3``, ``ch_rst_n3``
 
 The block routes on M1 to M7, and M8 and M9 carry its power grid.

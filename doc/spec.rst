@@ -617,7 +617,11 @@ ps, so a partition pin is reached about 310 ps after the block's pin.
 
 The budget of 200 ps inside a partition is a design target below the
 partition's own limit of 350 ps, and the split leaves 65 ps of margin within
-the 595 ps limit. The skew limits are
+the 595 ps limit. On the placed strip (604.6 um wide) the trunk and tree to
+the far partition pin are about 557 um of wire rather than 450, or about
+374 ps with the mux and root buffer, which leaves about 45 ps of margin with
+the partition's measured 176 ps inside (design review C5). The split is
+settled at the top's first clock tree. The skew limits are
 80 ps per domain inside a partition and 100 ps for ``cache_clk`` through the
 hierarchy. Port budgets count from the mean clock arrival at the port
 registers, so the port registers of each interface are clocked within 5% of
