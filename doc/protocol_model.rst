@@ -18,8 +18,8 @@ in ``model/``:
 through the C preprocessor, so a ``-D`` switch in ``MODEL_DEFINES`` selects one
 of the broken variants below. ``MODEL_TIME_LIMIT`` (seconds, default 300)
 bounds each run. A run that ends without "No error found", a time-out
-included, fails the target. Every run proves liveness, so a search that is
-cut short never reports a pass.
+included, fails the target. The checker reports no error only after a
+complete search, so a search that is cut short never passes.
 
 Message model
 -------------
@@ -127,10 +127,10 @@ Size and cut
      - in the design
    * - descriptors (and buffer slots)
      - 2
-     - 32
+     - 34
    * - flush cap
      - 1
-     - 24
+     - 22
    * - line addresses
      - 2
      - 2^40
@@ -185,32 +185,75 @@ Pipeline model
 
 Each step of ``wbs_pipeline.m`` is one rising edge of ``cache_clk`` followed
 by the falling edge on which the macros write. The inputs of each edge are
-free: a line whose beat 1 is accepted on either port, a lookup, bank idle,
-the carry of the flush accumulator, and whether the link sends the oldest
-whole line in the FIFO. The model holds, as built:
+free: the beat taken on each port (beat 0 of an address, beat 1, or none), a
+lookup, bank idle, the gain of the flush token count, and whether the link
+sends the oldest whole line in the FIFO. The model holds, as built:
 
-* the intake with its skid lines, acceptance order, registered hold rule,
-  request spacing, credits with their registered returns, and tie
-  alternation,
-* the staging of three lines with the head removed when ``in_commit`` is
-  registered and the write index advanced by each beat 1 write,
+* the skid buffers with the acceptance order, the registered hold rule, the
+  request spacing, the credits with their registered returns and the tie
+  alternation. A granted line moves to staging one beat per cycle, beat 0
+  at the grant edge and beat 1 at the next, and its skid slot is freed only
+  after beat 1 has moved. A port is not granted while it sends beat 1.
+* the staging of three lines, complete one edge after the push and removed
+  when ``in_commit`` is registered, and the write register beside the
+  macros, loaded with beat 0 at T2 and beat 1 at T3 by the buffer's own
+  count of pushes,
 * the request register, merge search with the pick exclusion, allocation of
-  the registered lowest free entry (which takes every request's address),
-  the two buffer writes, commit with supersede and the credit returns,
+  the registered lowest free entry, the two buffer writes, commit with
+  supersede and the credit returns,
 * the registered pick and issue, the superseding mask, the age matrix, the
-  pending flag and its hold after departure,
-* the lookup at the top (E0 to E1, a top match wins) and in the partition
-  (E1 to E2), the read port with the two lookup reads ahead of the drain, and
-  the answer at E4 and E5,
+  pending flag and its hold after departure, and the flush token count with
+  the alternation of flush and demand,
+* the lookup at the top (compare from E0 to E1, a top match wins), the copy
+  of a matching skid or staging line with beat 0 at E2 and beat 1 at E3, the
+  search in the partition (E1 to E2), the read port with the two lookup
+  reads ahead of the drain, and the answer,
 * the drain, the issue order queue, the room count, and free at departure.
 
-The size is 2 descriptors, 2 addresses (each its own bank), a crossing FIFO
-of 2 lines, one skid line per port, and 3 lines accepted per run. The
-pending hold is 2 cycles instead of 16, and the accumulator is replaced by
-its free carry. The model leaves out resets (the message model covers
-them), the second skid slot of each port, a second lookup in flight, the
-link side beyond its sent pointer, and the release of reverted shadowed
-lines, which happens only after a reset.
+The token count is kept in lines. It holds 0 to 2, a flush issue costs 1,
+and each cycle gains 0 or 1. A gain of 1 in some cycles and 0 in others
+stands for every rate of at least one 256th of a line per cycle, because
+only the cycles in which the count reaches a whole line matter. The pending
+hold is 2 cycles instead of 16. Each skid buffer has one slot instead of
+two. With one slot the earliest refill of a slot is the same as with two
+(beat 0 one edge after the slot is freed), and the second slot adds only
+queueing.
+
+Two runs are cut differently, because no single cut completes in five
+minutes with the liveness proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - descriptors and addresses
+     - lines
+     - lookups
+     - bank idle
+     - liveness
+   * - ``wbs_pipeline``
+     - 2 and 2 (flush cap 1)
+     - 2
+     - yes
+     - free
+     - proved
+   * - ``wbs_pipeline_issue``
+     - 3 and 3 (flush cap 2)
+     - 3
+     - no
+     - free
+     - not checked
+
+Two descriptors are the smallest size at which the skid and staging copies
+of a lookup meet a refill, a merge or a drain. The alternation needs three,
+because a flush line can pass an eligible demand line twice only if two
+flush lines are eligible together (and likewise for two demand lines). Each
+address is its own bank. The model leaves out resets (the message model
+covers them), a second lookup in flight, the link side beyond its sent
+pointer, and the release of reverted shadowed lines, which happens only
+after a reset. The staging never holds three lines in ``wbs_pipeline``, so
+a lookup that copies a staging entry while a full staging refills it (the
+tightest case, refill at E2) is not inside either cut.
 
 Checks
 ------
@@ -225,20 +268,31 @@ Checks
      - At most one valid, committed, not shadowed descriptor per address. A
        buffer write must come from the request that owns the slot (valid,
        not issued, merging or not yet committed) with the data of its own
-       line, no allocation may take a valid entry, and a commit may drop at
-       most one descriptor.
+       line and beat, no allocation may take a valid entry, and a commit may
+       drop at most one descriptor. The write enable and beat of the
+       partition must be in step with the write register.
    * - data
      - The lookup answer is the newest line whose beat 1 was accepted at or
        before E0, both beats of one copy, from the top, the buffer or
-       memory. The staging may not hold two lines that one lookup matches.
-       When the block is empty, memory holds the newest copy of every
-       address.
+       memory. A beat 0 without its beat 1 carries no version, so a copy
+       that takes half of a refilled slot is torn. The staging may not hold
+       two lines that one lookup matches. When the block is empty, memory
+       holds the newest copy of every address.
    * - order
      - The controller never receives a copy older than the one it holds, a
        torn line, beat 1 without beat 0, or beats out of order.
+   * - pace
+     - A flush line is never issued without a whole line of tokens.
+   * - alternation
+     - While a demand line is eligible at every pick, at most one flush
+       issue goes before a demand issue. While a flush line is eligible and
+       holds a token at every pick, at most one demand issue goes before a
+       flush issue. Both are bounded-response checks made by a monitor that
+       records at each pick which classes could have gone.
    * - deadlock
      - From every reachable state a state is reachable in which every
-       accepted line has left and both resets are off (Rumur liveness).
+       accepted line has left (Rumur liveness), and no state is without a
+       successor.
    * - messages
      - A commit with empty staging, a credit returned twice, a departure of
        a line that was not drained, a FIFO word overwritten before it was
@@ -246,6 +300,23 @@ Checks
 
 After a cache reset the data checks of an address are suspended until a new
 line of that address is accepted, because the block may drop what it held.
+
+Message model and RTL
+---------------------
+
+The reset handshake (``wbs_fifo_reset.sv``), the crossing FIFO and the link
+have not changed since the message model was written, and the model still
+follows them: the four states and their conditions, the 4-cycle dwell and
+the 3-cycle wait, the registered clear, departures counted only in RUN, the
+channel side's ``hack`` and ``hold``, the read pointers cleared by
+``creq_seen`` and not by the channel reset, and the line register with its
+counted flag. Shadowed descriptors reverted by a clear are released one at
+a time in any order and at any time in the model. The RTL releases the
+lowest one first, one per cycle and not in a cycle with a commit or a
+departure, which is one of the orders the model allows. The RTL's changes
+since then (skid to staging by beats, three staging lines, the write
+register, the lookup copies and the token count) lie inside the intake and
+the scheduler, which the message model treats as steps in any order.
 
 Results
 -------
@@ -261,30 +332,30 @@ Runs use four threads of the checker.
      - verdict
    * - ``wbs_messages_traffic``
      - 743,052
-     - 65 s
+     - 71 s
      - no error, liveness proved
    * - ``wbs_messages_cache_reset``
      - 573,120
-     - 45 s
+     - 40 s
      - no error, liveness proved
    * - ``wbs_messages_channel_reset``
      - 1,710,900
-     - 162 s
+     - 176 s
      - no error, liveness proved
    * - ``wbs_pipeline``
-     - 1,262,679
-     - 243 s
+     - 112,906
+     - 86 s
      - no error, liveness proved
-
-The pipeline run takes most of its time in the liveness proof and is the
-closest to the limit.
+   * - ``wbs_pipeline_issue``
+     - 812,997
+     - 118 s
+     - no error
 
 Rules decided while writing the models
 --------------------------------------
 
-#. The write data of the buffer is selected by a staging write index that
-   moves when beat 1 of its entry has been written, not by the head. The RTL
-   does this.
+#. The write data of the buffer follows the order of the pushes into
+   staging, not the head. The RTL does this with the write register.
 #. The sent pointer that crosses to the cache side moves when beat 1 of a
    line is sent, and a line that the link holds whole when the read pointers
    are cleared is sent without moving it. The RTL does both.
@@ -299,56 +370,66 @@ Counterexamples
 
 The RTL gives no counterexample in any run. Each trace below was found by
 the pipeline model with one rule of the RTL removed, and shows why the rule
-is there. Edges are numbered from the first input.
+is there. Edges are numbered from the first input, and each trace is
+matched by a testbench run (Verification plan, section Runs).
 
 Write data from the staging head (``HEAD_WRITE_SELECT``)
-  Edge 1 accepts line A (address 0) on the demand port and line B (address
-  1) on the flush port. A is granted at edge 2 and B at edge 4. B decides at
-  edge 6, where A commits, and the top removes A from staging only at edge
-  7. Beat 0 of B is written at the falling edge after edge 6 from the head,
-  which is still A. Directed case ``staging_write_index``: two lines of
-  different addresses granted two cycles apart to one channel, then a
-  lookup of the second after its commit and its drain on the link, both of
-  which must return the second line whole.
+  Edge 1 takes beat 0 of line A (address 0) on the demand port and of line
+  B (address 1) on the flush port, and edge 2 both beats 1. A is granted at
+  edge 3 and B at edge 5. Beat 0 of B is written at the falling edge after
+  edge 7, and the top removes A from staging only at edge 8, so the head
+  still holds A. Testbench: ``merge_issue``, staged writes.
+
+Skid slot freed at the grant (``EARLY_SKID_FREE``)
+  Both ports take a line of address 0 at the same edges, so the flush copy
+  goes first and the demand copy waits on the hold rule until the flush
+  copy commits. A lookup accepted at the edge that grants the demand copy
+  finds it neither in the skid buffer (freed) nor in staging (not yet
+  complete), and returns the flush copy from the buffer. Testbench:
+  ``lookup_races``, lookups in every cycle from the last beat to the
+  commit.
+
+Beat 1 copied late (``LATE_SNAPSHOT_HIGH``)
+  A line of address 0 completes at edge 2 and is looked up at edge 3, the
+  edge of its grant. Its slot is freed at edge 4 and refilled by a newer
+  line of the address at edges 5 and 6. Beat 1 copied at E4 (edge 7) instead
+  of E3 belongs to the newer line. Testbench: ``lookup_races``, two passes
+  one cycle apart on both ports. No run refills a slot in exactly these
+  cycles on purpose.
 
 Hold rule dropped (``NO_HOLD_RULE``)
-  Edge 1 accepts two lines of address 0, one on each port. The flush line is
-  granted at edge 2 and the demand line at edge 4, the first edge that the
-  request spacing allows, so staging holds both. A lookup of address 0
-  accepted at edge 4 matches both staged lines, and the snapshot is their
-  OR. Directed
-  case ``hold_rule_lookup``: both ports accept one address at one edge,
-  with lookups of that address at every cycle until the second line has
-  committed.
-
-Merge into a picked descriptor (``NO_PICK_EXCLUSION``)
-  Line A of address 0 is committed in descriptor 0. A second line of the
-  address decides at the edge where descriptor 0, picked at the edge before,
-  issues. The merge writes its beats into a slot that is being drained, and
-  the link may send a mixed line. Directed case ``merge_against_issue``:
-  the bank of a queued line turns idle at every offset around a merge of its
-  address (the ``merge_issue`` run of the testbench).
+  Both ports take a line of address 0 at one edge. The flush copy is
+  granted first and the demand copy two cycles later, so staging holds
+  both, and a lookup matches both. Testbench: ``merge_issue``, the same
+  address on both ports in the same cycle.
 
 Merging flag dropped (``NO_MERGING_FLAG``)
   The merge is decided, the bank turns idle, and the descriptor issues
-  between the decision and the write of beat 1. Directed case
-  ``merge_during_write``: the bank turns idle in each of the three cycles
-  between the decision of a merge and its commit (also part of
-  ``merge_issue``).
+  between the decision and the write of beat 1. Testbench: ``merge_issue``,
+  the bank released at every offset around a merge.
 
 Drain ahead of a lookup (``NO_LOOKUP_FIRST``)
   A lookup hit and a drain read want the read port in the same cycle. The
   drain loses its beat, and the link receives beat 1 where beat 0 was due.
-  Directed case ``lookup_during_drain``: lookup hits on a channel whose drain
-  is busy, at each cycle of the drain of one line (part of
-  ``lookup_races``).
+  Testbench: ``merge_issue``, lookup hits among lines being drained.
 
-For the reset handshake the directed cases are ``cache_reset_after_done``
-(a cache reset asserted one, two and three cycles after the handshake
-reaches DONE, with lines written right after) and
-``channel_reset_in_handshake`` (a channel reset asserted in each cycle from
-REQ to the first cycle of RUN of a cache reset handshake). They cover the
-two traces of the earlier rules and the window that the cut leaves out.
+Flush first without alternation (``FLUSH_FIRST``)
+  A demand line of address 0 and flush lines of addresses 1 and 2 are
+  eligible while the token count fills to two lines. Both flush lines then
+  issue ahead of the demand line. Testbench: ``credits``, demand lines
+  measured behind a busy flush port.
+
+Demand first (``DEMAND_FIRST``)
+  Two demand lines issue ahead of a flush line that holds a token.
+  Testbench: ``credits``, the flush share at ``8'h30``.
+
+No rate floor (``NO_RATE_FLOOR``)
+  With a gain of 0 in every cycle a flush line never leaves, and the block
+  never empties. Testbench: ``credits``, the flush rate at 1.
+
+For the reset handshake the directed cases are in ``reset_cache`` (a second
+cache reset 0 to 31 cycles after the first ends) and ``reset_channel`` (a
+channel reset in each cycle of CLEARED and DONE after a cache reset).
 
 Breaking the models
 -------------------
@@ -361,24 +442,44 @@ Breaking the models
      - rule removed
      - result
    * - ``HEAD_WRITE_SELECT``
-     - staging write index
-     - "slot written with data of another line" (14,235 states)
+     - write register loaded by its own count
+     - "slot written with data of another line" (13,712 states)
+   * - ``EARLY_SKID_FREE``
+     - skid slot freed after beat 1 has moved
+     - "lookup returns an old copy from the buffer" (12,241 states)
+   * - ``LATE_SNAPSHOT_HIGH``
+     - beat 1 of a top copy taken at E3
+     - "lookup returns a torn line" (24,700 states)
    * - ``NO_HOLD_RULE``
      - intake hold rule
-     - "lookup merges two staged lines" (356 states)
-   * - ``NO_PICK_EXCLUSION``
-     - a picked descriptor is not merged into
-     - "slot written by a request that does not own it" (2,580 states)
+     - "lookup merges two staged lines" (1,065 states)
    * - ``NO_MERGING_FLAG``
      - merging flag from decision to commit
-     - "slot written by a request that does not own it" (797 states)
+     - "slot written by a request that does not own it" (5,761 states)
    * - ``NO_LOOKUP_FIRST``
      - lookup reads ahead of the drain
-     - "link beats out of order" (1,079 states)
+     - "link beats out of order" (7,805 states)
+   * - ``NO_RATE_FLOOR``
+     - token gain of at least one 256th of a line
+     - liveness violated (22,517 states)
+   * - ``NO_MOVING_HOLD``
+     - no grant while the port sends beat 1
+     - not caught (112,906 states, as with the rule). The head line is the
+       one still moving, and the request spacing already keeps it from a
+       second grant.
+   * - ``FLUSH_FIRST``
+     - alternation after a flush issue
+     - "eligible demand line passed by two flush issues" (262,825 states)
+   * - ``DEMAND_FIRST``
+     - flush with a token ahead of demand
+     - "flush line with a token passed by two demand issues" (143,950 states)
+   * - ``NO_PICK_EXCLUSION``
+     - a picked descriptor is not merged into
+     - "slot written by a request that does not own it" (6,002 states)
    * - ``NO_SUPERSEDE_MASK``
      - no pick of a line being superseded
-     - not caught. Without resets the line to be superseded is always
-       issued or merging, so the mask never acts.
+     - not run on this version. Without resets the line to be superseded
+       is always issued or merging, so the mask never acts.
    * - ``SHORT_CLEARED``, ``SHORT_DONE``
      - four-edge dwell in CLEARED, three-edge wait in DONE
      - not caught with one reset and one line per run. The release of
@@ -393,6 +494,9 @@ Breaking the models
      - not caught with one line. A stale ``hack`` only makes the cache side
        loop through CLEARED while ``creq`` stays high.
 
-The first six switches were run on ``wbs_pipeline.m`` and the last four on
-``wbs_messages.m``. The reset handshake is therefore checked without a
-demonstration that a weaker rule fails inside the cut.
+The switches from ``HEAD_WRITE_SELECT`` to ``NO_MOVING_HOLD`` and
+``NO_PICK_EXCLUSION`` were run on the cut of ``wbs_pipeline``, ``FLUSH_FIRST`` and ``DEMAND_FIRST`` on the cut
+of ``wbs_pipeline_issue``, and the last four on ``wbs_messages.m`` when it
+was written. The reset
+handshake is therefore checked without a demonstration that a weaker rule
+fails inside the cut.
