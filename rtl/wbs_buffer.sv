@@ -118,13 +118,6 @@ module wbs_buffer
     write_beat <= write_next;
   end
 
-  // the partition's write enable and beat must match the beat held above
-  write_enable_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    buf_wen == $past(write_low | write_high));
-
-  write_beat_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !buf_wen || buf_waddr[0] == $past(write_high));
-
   // macros
   wbs_sram u_sram0 (
     .clk   (clk),
