@@ -38,8 +38,9 @@ module wbs_cross_fifo
   logic [FIFO_BEATS-1:0]             word_clk;
 
   logic [WR_PTR_W-1:0]   wr_ptr;
-  logic [WR_PTR_W-1:0]   wr_gray;
-  logic [WR_PTR_W-1:0]   wr_gray_seen;
+  logic [WR_PTR_W-1:0]   wr_next;
+  logic [LINE_PTR_W-1:0] wr_gray;
+  logic [LINE_PTR_W-1:0] wr_gray_seen;
   logic [LINE_PTR_W-1:0] wr_lines_seen;
   logic                  write;
   logic [LINE_PTR_W-1:0] sent_gray_seen;
@@ -92,13 +93,16 @@ module wbs_cross_fifo
   end
 
   // write pointer, frozen outside RUN and cleared by the handshake
+  // only whole lines cross, so the Gray count is of lines, not beats
+  assign wr_next = wr_ptr + 1'b1;
+
   always_ff @(posedge cache_clk) begin
     if (clear) begin
       wr_ptr <= '0;
       wr_gray <= '0;
     end else if (write) begin
-      wr_ptr <= wr_ptr + 1'b1;
-      wr_gray <= (wr_ptr + 1'b1) ^ ((wr_ptr + 1'b1) >> 1);
+      wr_ptr <= wr_next;
+      wr_gray <= wr_next[WR_PTR_W-1:1] ^ (wr_next[WR_PTR_W-1:1] >> 1);
     end
   end
 
@@ -134,16 +138,16 @@ module wbs_cross_fifo
   end
 
   // channel side pointers
-  wbs_sync #(.WIDTH(WR_PTR_W)) u_wr_gray_sync (
+  wbs_sync #(.WIDTH(LINE_PTR_W)) u_wr_gray_sync (
     .clk (ch_clk),
     .d   (wr_gray),
     .q   (wr_gray_seen)
   );
 
-  // complete lines written, from the upper bits of the beat count
+  // complete lines written
   always_comb begin
     for (int bit_index = 0; bit_index < LINE_PTR_W; bit_index++) begin
-      wr_lines_seen[bit_index] = ^(wr_gray_seen >> (bit_index + 1));
+      wr_lines_seen[bit_index] = ^(wr_gray_seen >> bit_index);
     end
   end
 
