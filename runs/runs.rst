@@ -1,0 +1,22 @@
+Runs
+====
+
+One row a run that decided something; each has its record beside this file.
+Slack is at the slow corner (SS) in functional mode unless the row says
+otherwise. Placement rows use estimated parasitics and ideal clocks; routed
+rows use extracted parasitics and propagated clocks.
+
+===== =========== =================== ========== ============ ============= ========== ========= ==============
+run   level       stage reached       WNS (ps)   TNS (ps)     hold WNS (ps) overflow   DRC       cell area um2
+===== =========== =================== ========== ============ ============= ========== ========= ==============
+r01   both        synthesis           n/a        n/a          n/a           n/a        n/a       4,069 (part.)
+r02   wbs_channel placement           +54.3      0            not judged    not run    not run   4,810
+r03   wbs_top     placement           -910.1     -316,555     not judged    0          not run   7,134
+r04   wbs_top     placement           -243.5     -35,486      not judged    30,996     not run   7,860
+r05   wbs_top     placement           +104.2     0            not judged    0          not run   7,870
+r06   wbs_channel GDS                 +82        0            +9 (FF)       0          0         5,014
+r07   wbs_channel whole sign-off      +71        0            +8.3          0          0         5,029
+===== =========== =================== ========== ============ ============= ========== ========= ==============
+
+The whole sign-off's main figures are in ``signoff.csv``, written by the
+sign-off command with ``--record``.

@@ -1,0 +1,85 @@
+# Reedling-WBS
+
+Reedling-WBS is the write-back scheduler of a server processor's memory-side
+cache, built in ASAP7 for 900 MHz. It takes dirty lines from the cache on a
+demand and a flush intake port, holds them in per-channel buffers of SRAM,
+and drains them to four DDR5 channel controllers over credit links in their
+own clocks. A lookup port returns a queued line to the cache's miss pipeline
+at a fixed latency, and a rate controller paces the flush traffic of each
+channel against its reported read latency. The block is placed twice on the
+processor. It has two levels: the hardened partition `wbs_channel`, placed
+four times, and `wbs_top` with the partitions, sixteen buffer macros and the
+top logic.
+
+![placed top](runs/wbs_top_place.png)
+
+**Status: not signed off.** Both levels are synthesized and placed on their
+designed floorplans. Routing, clock trees and the whole sign-off runs are
+open; every miss stands in `signoff/pending`.
+
+## Targets and measured results
+
+Partition figures are from the whole sign-off of `wbs_channel` (run r07, layout
+of commit bbbbbaf, configuration of commit 254be74). Top figures are from its
+placement (run r05, commit 48a3274): the top is not yet routed. Figures that
+rest on the SRAMs' typical-only timing model are estimates.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| partition setup, SS, both modes | WNS >= 0 | +71 ps (functional), TNS 0 | r07 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +38 / +19 / +9 ps functional, +38 / +22 / +9 ps shift | r06 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.22% at each corner | r07 |
+| partition skew per domain | <= 80 ps | 14 ps `cache_clk`, 7 ps `ch_clk` (SS) | r07 |
+| partition insertion delay | <= 350 ps (design target 200) | 183 ps `cache_clk`, 141 ps `ch_clk` (SS, worst sink) | r07 |
+| partition starting utilization | 58% | 58.0% (62.5% routed) | r02, r06 |
+| partition static IR drop | <= 0.5% | passes the sign-off's check | r07 |
+| SLVT share | <= 28% of cells | 0.2% partition (routed), 5.1% top (placed) | r07, r05 |
+| plain channels between partitions | <= 12 um | 11.88 um | r05 |
+| top setup at placement, SS | within 5% of the period | +104.2 ps `cache_clk`, +384.7 ps `ch_clk` | r05 |
+| top global route | no overflow | 0 | r05 |
+| top hold, insertion (595 ps), skew (100 ps), hold buffers (10%), IR drop (2.5%) | as listed | not yet measured: the top has no clock tree or routing | |
+| outline | 6:1 strip | 604.6 x 109.4 um, 5.53:1 (listed in `signoff/pending`) | r05 |
+| lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
+| intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
+| link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
+| cells | about 24,000 per partition, 17,000 top | 23,807 partition, 36,615 top (synthesized) | r07, r05 |
+
+## Documents
+
+The specification is in `doc/` (reStructuredText): `spec.rst` (levels, units,
+data flow, clocks, floorplan and the derived sizes), `interface.rst` (ports,
+registers and ordering rules of both levels), `integration.rst`,
+`design_review.rst`, `verification.rst` and `protocol_model.rst`. Run records
+are in `runs/`.
+
+## Building and testing
+
+The test command is `bash .ci/run`: the sign-off command's function checks
+(lock, design, testbench and mutants), the partition's synthesis and flow
+through placement with its constraint and supply checks, equivalence of the
+placed netlist with the RTL, the floorplan check, and the early sign-off of
+both levels.
+
+| target | what it does |
+|---|---|
+| `make bench` | every testbench run in the simulator (`make bench-verilator` in Verilator) |
+| `make xcheck` | four-state run: no control output unknown after reset |
+| `make model` | the Murphi models of the ordering rules and the reset handshake (outside CI) |
+| `make synth-channel`, `make synth-top` | synthesis of each level at the slow corner |
+| `make place-channel`, `make place-top` | floorplan, power grid, scan flop swap and placement |
+| `make equivalence-channel` | placed partition netlist against the RTL |
+| `make early-channel`, `make early-top` | early sign-off of the constraints and taps |
+| `make pictures` | the small layout pictures of `runs/` |
+
+Outputs go to `build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs the sign-off command `signoff` (version 1.6 or later), which
+is the project's sign-off, and the team's synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst` with their versions and the
+step each one runs. Open tools do the rest: OpenROAD (pictures and checks),
+Verilator (the testbench, as the sign-off command runs it), KLayout, Yosys,
+rumur (`make model`), ImageMagick (`make pictures`), Python 3 and make. The
+kit is ASAP7 from the OpenROAD flow scripts' platform folder
+(`$FLOW_HOME/platforms/asap7`), read in place.
