@@ -16,3 +16,25 @@ scan-shift-channel: $(CHANNEL_DIR)/scan_sim/cells.v tb/wbs_channel_scan_tb.sv
 	  && tail -n 1 $(CHANNEL_DIR)/scan_sim/shift.log | grep -qx 'BENCH PASS' \
 	  || { grep -m 10 -i -e 'error' $(CHANNEL_DIR)/scan_sim/shift.log; tail -n 2 $(CHANNEL_DIR)/scan_sim/shift.log; exit 1; }
 	@grep '^scan shift' $(CHANNEL_DIR)/scan_sim/shift.log
+
+.PHONY: scan-shift-top
+
+# shift through every chain of the routed top, with the partitions as their own routed netlists
+$(TOP_DIR)/scan_sim/netlists.v: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.v
+	@mkdir -p $(@D)
+	@cat $(TOP_DIR)/final.v $(CHANNEL_DIR)/final.v > $@
+
+$(TOP_DIR)/scan_sim/cells.v: $(TOP_DIR)/scan_sim/netlists.v scripts/scan_models.py
+	@env PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_models.py $< wbs_top $(@D)
+
+scan-shift-top: $(TOP_DIR)/scan_sim/cells.v tb/wbs_top_scan_tb.sv
+	@echo "scan shift simulation of the routed top"
+	@timeout $(GATESIM_TIMEOUT) poppy sim $(TOP_DIR)/scan_sim/cells.v $(TOP_DIR)/scan_sim/netlists.v \
+	  sim/fakeregfile_128x64.sv tb/wbs_top_scan_tb.sv \
+	  -I $(TOP_DIR)/scan_sim --top wbs_top_scan_tb --threads $(GATESIM_THREADS) \
+	  --cache $(TOP_DIR)/scan_sim/cache +chains=$(TOP_DIR)/scan_chains.txt \
+	  +partition_chains=$(CHANNEL_DIR)/scan_chains.txt \
+	  > $(TOP_DIR)/scan_sim/shift.log 2>&1 \
+	  && tail -n 1 $(TOP_DIR)/scan_sim/shift.log | grep -qx 'BENCH PASS' \
+	  || { grep -m 10 -i -e 'error' $(TOP_DIR)/scan_sim/shift.log; tail -n 2 $(TOP_DIR)/scan_sim/shift.log; exit 1; }
+	@grep '^scan shift' $(TOP_DIR)/scan_sim/shift.log

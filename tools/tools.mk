@@ -35,7 +35,7 @@ define layout
 	  || { tail -n 30 $(3); exit 1; }
 endef
 
-# $(call prove,TOP,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS)
+# $(call prove,TOP,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,RESETS)
 # The checker refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real work folder with its inputs one level down.
 define prove
@@ -57,6 +57,8 @@ define prove
 	   echo "clock: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(5)))]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	   echo "reset: {$(subst |, ,$(subst $(space),$(comma)$(space),$(patsubst %,%:|0,$(6))))}"; \
+	   echo "reset_cycles: 4"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQUIVALENCE_TIMEOUT)"; \
