@@ -71,7 +71,7 @@ $(CHANNEL_DIR)/place.odb: $(CHANNEL_DIR)/place.hash
 # checks
 equivalence-channel: RTL_FILES = $(CHANNEL_RTL_FILES)
 equivalence-channel: $(CHANNEL_DIR)/place.odb
-	$(call prove,wbs_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,$(CHANNEL_DIR)/equivalence,cache_clk ch_clk)
+	$(call prove,wbs_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,$(CHANNEL_DIR)/equivalence,cache_clk ch_clk,cache_rst_n ch_rst_n)
 
 check-floorplan: $(CHANNEL_DIR)/place.odb
 	@for stage in floorplan place; do \

@@ -1,4 +1,9 @@
-source flow/wbs_channel/setup.tcl
+# the partition's settings unless a level names its own
+if {[info exists ::env(SETUP_FILE)]} {
+  source $::env(SETUP_FILE)
+} else {
+  source flow/wbs_channel/setup.tcl
+}
 source flow/common/lef.tcl
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
@@ -10,11 +15,11 @@ proc area_of {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# cell area, without fill and taps
+# cell area of the level's own cells, without macros, fill and taps
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + [area_of $master]}]

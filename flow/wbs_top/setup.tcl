@@ -1,8 +1,9 @@
 set design wbs_top
 set partition wbs_channel
 set buffer_macro fakeregfile_128x64
+set buffer_lib $::env(PLATFORM_DIR)/lib/NLDM/$buffer_macro.lib
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/$buffer_macro.lef $::env(PARTITION_LEF)]
-set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/$buffer_macro.lib $::env(PARTITION_LIB)]
+set macro_libs [list $buffer_lib $::env(PARTITION_LIB)]
 
 # floorplan
 set site asap7sc7p5t
@@ -75,7 +76,52 @@ set place_density 0.55
 # are estimated on M4 and M5 rather than at the kit's mean of all layers.
 set signal_wire_layers {M4 M5}
 
+# scan chains: each runs through the register file's flops, the top's
+# cache_clk flops and then the four partitions
+set scan_chains 16
+set scan_clock_ports {apb_clk cache_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3}
+set sliced_trees {apb_clk cache_clk}
+set lockup_cell DLLx1_ASAP7_75t_R
+set first_stage_pattern *_sync.stage1*
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
 # setup repair aims past zero for the clock tree and routes to come, and the
 # threshold swaps it makes stay under the specification's SLVT share
 set setup_margin 20
 set slvt_share_limit 0.28
+
+# corners and modes
+set corners {SS TT FF}
+set modes {func shift}
+
+# cache_clk trunk and H-tree
+# The trunk runs in the band's lowest free rows and the H drops straight onto
+# each partition's pin. Repeaters stand at most trunk_step apart.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 110.0
+set trunk_rise 1.35
+set trunk_layers M5-M6
+set trunk_rule clock_double
+set rclk_buffer BUFx6f_ASAP7_75t_L
+set wclk_inverter INVx8_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_sink_slew 60
+
+# The leaves aim at 55 ps of slew at SS rather than the libraries' 33 ps,
+# which takes a level out of the trees behind the staging's clock gates.
+set clock_load_ratio 1.0
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_tolerance 12
+set register_target_cap 560
+
+# hold
+set hold_margin 10
+set hold_share_limit 0.10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+set route_adjustment 0.0
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,6 +1,7 @@
+# the routed partition's views; CHANNEL_LEF and CHANNEL_LIB may name the placement-stage abstract instead
 CHANNEL_VIEWS ?= $(TOP_DIR)/abstract
-CHANNEL_LEF ?= $(CHANNEL_VIEWS)/wbs_channel.lef
-CHANNEL_LIB ?= $(CHANNEL_VIEWS)/wbs_channel.ss.lib
+CHANNEL_LEF ?= $(CHANNEL_VIEW_DIR)/wbs_channel.lef
+CHANNEL_LIB ?= $(CHANNEL_VIEW_DIR)/wbs_channel_SS.lib
 TOP_VIEWS = PARTITION_LEF=$(CHANNEL_LEF) PARTITION_LIB=$(CHANNEL_LIB)
 TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/wbs_top/setup.tcl
 
@@ -8,13 +9,13 @@ TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/w
 
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png $(TOP_DIR)/congestion.png
-channel-views: $(CHANNEL_LEF) $(CHANNEL_LIB)
+channel-views: $(CHANNEL_VIEWS)/wbs_channel.lef $(CHANNEL_VIEWS)/wbs_channel.ss.lib
 
 # partition abstract and slow-corner timing view at the placement stage
 $(CHANNEL_VIEWS)/views.hash: $(CHANNEL_DIR)/place.odb $(CHANNEL_SDC) flow/wbs_top/abstract.tcl \
   flow/common/rc.tcl flow/wbs_channel/setup.tcl
 $(CHANNEL_VIEWS)/views.hash: SETTINGS = SS
-$(CHANNEL_LEF) $(CHANNEL_LIB) &: $(CHANNEL_VIEWS)/views.hash
+$(CHANNEL_VIEWS)/wbs_channel.lef $(CHANNEL_VIEWS)/wbs_channel.ss.lib &: $(CHANNEL_VIEWS)/views.hash
 	$(call layout,flow/wbs_top/abstract.tcl,$(CHANNEL_VIEWS),$(CHANNEL_VIEWS)/views.log,CORNER=SS PARTITION_DB=$(CHANNEL_DIR)/place.odb PARTITION_SDC=$(CHANNEL_SDC))
 
 # top layout
@@ -53,3 +54,107 @@ runs/wbs_top_congestion.png: $(TOP_DIR)/congestion.png
 	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
 
 pictures: runs/wbs_top_congestion.png
+
+# back end
+TOP_SHIFT_SDC ?= constraints/wbs_top.shift.sdc
+TOP_CORNERS := SS TT FF
+TOP_CORNER_LIBS := $(foreach corner,$(TOP_CORNERS),$(CHANNEL_VIEW_DIR)/wbs_channel_$(corner).lib)
+TOP_CORNER_VIEWS = $(TOP_VIEWS) $(foreach corner,$(TOP_CORNERS),PARTITION_LIB_$(corner)=$(CHANNEL_VIEW_DIR)/wbs_channel_$(corner).lib)
+TOP_MODES = SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_CORNER_VIEWS)
+TOP_TIMING := $(TOP_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CORNER_LIBS) flow/common/scenes.tcl \
+  flow/wbs_top/scenes.tcl flow/common/rc.tcl flow/common/hold.tcl
+TOP_VIEW_DIR := $(TOP_DIR)/views
+
+.PHONY: scan-top cts-top hold-top grt-top route-top gds-top views-top backend-top
+
+scan-top: $(TOP_DIR)/scan.odb
+cts-top: $(TOP_DIR)/cts.odb
+hold-top: $(TOP_DIR)/hold.odb
+grt-top: $(TOP_DIR)/grt.odb
+route-top: $(TOP_DIR)/final.def
+gds-top: $(TOP_DIR)/final.gds
+views-top: $(TOP_VIEW_DIR)/wbs_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/wbs_top_$(corner).lib)
+backend-top: gds-top views-top
+
+# scan chains through the partitions and the scan enable tree, on the first global placement
+$(TOP_DIR)/scan.hash: $(TOP_DIR)/place.odb $(TOP_FLOW) $(TOP_SDC) flow/common/rc.tcl flow/common/checks.tcl \
+  flow/common/scan_chains.tcl flow/wbs_top/scan.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.hash
+	$(call layout,flow/wbs_top/scan.tcl,$(@D),$(@D)/scan.log,SDC_FILE=$(TOP_SDC) $(TOP_VIEWS))
+	@head -n 1 $(@D)/scan_chains.txt
+
+# cache_clk trunk and H-tree, the register trees below it, and setup repair
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/scan.odb $(TOP_TIMING) flow/common/timing.tcl flow/wbs_top/clock_tree.tcl \
+  flow/wbs_top/cts.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
+	$(call layout,flow/wbs_top/cts.tcl,$(@D),$(@D)/cts.log,$(TOP_MODES))
+	@cat $(@D)/cts.insertion.rpt $(@D)/cts.scenes.rpt
+
+# hold in both modes at every corner
+$(TOP_DIR)/hold.hash: $(TOP_DIR)/cts.odb $(TOP_TIMING) flow/wbs_top/hold.tcl
+$(TOP_DIR)/hold.odb: $(TOP_DIR)/hold.hash
+	$(call layout,flow/wbs_top/hold.tcl,$(@D),$(@D)/hold.log,$(TOP_MODES))
+	@cat $(@D)/hold.scenes.rpt
+
+# global route and repair on its estimates
+$(TOP_DIR)/grt.hash: $(TOP_DIR)/hold.odb $(TOP_TIMING) flow/common/timing.tcl flow/wbs_top/grt.tcl
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
+	$(call layout,flow/wbs_top/grt.tcl,$(@D),$(@D)/grt.log,$(TOP_MODES))
+	@cat $(@D)/grt.scenes.rpt
+
+# detailed route, fill and the final database
+$(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb $(TOP_TIMING) flow/wbs_top/route.tcl
+$(TOP_DIR)/final.def: $(TOP_DIR)/route.hash
+	$(call layout,flow/wbs_top/route.tcl,$(@D),$(@D)/route.log,$(TOP_MODES))
+	@grep -h '^route:' $(@D)/route.log
+
+# GDS from the kit's cells and the partitions' own GDS; the buffer macros have none
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< GDS_FILE=$@ MACRO_GDS=$(CHANNEL_DIR)/final.gds EMPTY_MACROS=fakeregfile_ \
+	  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	  klayout -zz -r flow/wbs_top/gds.py > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(TOP_DIR)/gds.log
+
+# hand-off views, one corner a session
+TOP_VIEW_HASHES := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/$(corner).hash)
+$(TOP_VIEW_HASHES): $(TOP_VIEW_DIR)/%.hash: $(TOP_DIR)/final.def $(TOP_SDC) $(TOP_CORNER_LIBS) \
+  flow/wbs_top/setup.tcl flow/common/rc.tcl flow/wbs_top/views.tcl
+$(TOP_VIEW_DIR)/wbs_top_%.lib: $(TOP_VIEW_DIR)/%.hash
+	$(call layout,flow/wbs_top/views.tcl,$(@D),$(@D)/$*.log,CORNER=$* SDC_FILE=$(TOP_SDC) DB_FILE=$(TOP_DIR)/final.odb $(TOP_CORNER_VIEWS))
+$(TOP_VIEW_DIR)/wbs_top.lef: $(TOP_VIEW_DIR)/wbs_top_SS.lib
+
+# own checks of the routed top
+TOP_FLAT = TOP_NETLIST=$(TOP_DIR)/final.v PARTITION_NETLIST=$(CHANNEL_DIR)/final.v \
+  TOP_SPEF=$(TOP_VIEW_DIR)/wbs_top_$*.spef PARTITION_SPEF=$(CHANNEL_VIEW_DIR)/wbs_channel_$*.spef \
+  FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) CORNER=$*
+TOP_CHECK_DIR := $(TOP_DIR)/checks
+
+.PHONY: flat-timing-top clock-report-top floorplan-report-top slvt-share-top hold-share-top checks-top
+
+flat-timing-top: $(addprefix flat-timing-top-,$(TOP_CORNERS))
+flat-timing-top-%: views-top
+	$(call layout,scripts/flat_timing.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/flat_timing_$*.log,$(TOP_FLAT))
+	@cat $(TOP_CHECK_DIR)/flat_timing_$*.rpt
+
+clock-report-top: $(addprefix clock-report-top-,$(TOP_CORNERS))
+clock-report-top-%: views-top
+	$(call layout,scripts/clock_report_top.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/clock_report_$*.log,$(TOP_FLAT))
+	@cat $(TOP_CHECK_DIR)/clock_report_$*.rpt
+
+floorplan-report-top: $(TOP_DIR)/final.def
+	$(call layout,scripts/floorplan_report.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/floorplan_wbs_channel.log,LEVEL=wbs_channel DEF_FILE=$(CHANNEL_DIR)/final.def)
+	@cat $(TOP_CHECK_DIR)/floorplan_wbs_channel.rpt
+	$(call layout,scripts/floorplan_report.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/floorplan_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< PLAIN_CHANNELS=1 MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef")
+	@cat $(TOP_CHECK_DIR)/floorplan_wbs_top.rpt
+
+slvt-share-top: $(TOP_DIR)/final.def
+	$(call layout,scripts/slvt_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/slvt_wbs_channel.log,LEVEL=wbs_channel DEF_FILE=$(CHANNEL_DIR)/final.def)
+	@cat $(TOP_CHECK_DIR)/slvt_wbs_channel.rpt
+	$(call layout,scripts/slvt_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/slvt_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef")
+	@cat $(TOP_CHECK_DIR)/slvt_wbs_top.rpt
+
+hold-share-top: $(TOP_DIR)/final.def
+	$(call layout,scripts/hold_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/hold_share.log,SETUP_FILE=flow/wbs_top/setup.tcl DEF_FILE=$< HOLD_RECORD=$(TOP_DIR)/final.cells $(TOP_VIEWS))
+	@cat $(TOP_CHECK_DIR)/hold_share.rpt
+
+checks-top: flat-timing-top clock-report-top floorplan-report-top slvt-share-top hold-share-top scan-shift-top

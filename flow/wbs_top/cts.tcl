@@ -1,0 +1,365 @@
+source flow/wbs_top/setup.tcl
+source flow/common/stage.tcl
+source flow/common/timing.tcl
+source flow/common/hold.tcl
+source flow/wbs_top/clock_tree.tcl
+
+load_stage scan
+source flow/wbs_top/scenes.tcl
+set mode_sdcs [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+read_modes $mode_sdcs
+define_scenes $modes
+source flow/common/rc.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# cache_clk loads by kind
+set root [clock_mux_output cache_clk]
+set partition_pins {}
+set read_clocks {}
+set write_inverters {}
+set registers {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$cell eq $partition} {
+    lappend partition_pins $iterm
+  } elseif {$cell eq $buffer_macro && $pin eq "rclk"} {
+    lappend read_clocks $iterm
+  } elseif {[string match INV* $cell]} {
+    lappend write_inverters $inst
+  } elseif {[$iterm isClocked] || [string match ICG* $cell] || [string match DLL* $cell]} {
+    lappend registers $iterm
+  } else {
+    error "cts: cache_clk reaches [$inst getName]/$pin ($cell), which the tree has no place for"
+  }
+}
+if {[llength $partition_pins] != 4 || [llength $read_clocks] != 16} {
+  error "cts: cache_clk reaches [llength $partition_pins] partition pins and [llength $read_clocks] read clocks, not 4 and 16"
+}
+foreach iterm [concat $partition_pins $read_clocks $registers] {
+  $iterm disconnect
+}
+
+# write clocks: one inverter beside each channel's macros, hung on the register tree below
+set write_clocks {}
+foreach inst $write_inverters {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      if {[[$iterm getMTerm] getName] ne "wclk"} {
+        error "cts: the write clock inverter [$inst getName] also drives [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      lappend write_clocks $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+if {[llength $write_clocks] != 16} {
+  error "cts: [llength $write_clocks] write clock pins found, not 16"
+}
+
+# the H-tree, from the partition pins up
+set pin_x {}
+set pin_y 0
+foreach iterm $partition_pins {
+  lassign [iterm_centre $iterm] x y
+  regexp {(\d+)$} [[$iterm getInst] getName] -> channel
+  dict set pin_x $channel $x
+  set pin_y $y
+}
+set trunk_y [expr {$pin_y + round($trunk_rise * $dbu)}]
+set pair_x(0) [expr {([dict get $pin_x 0] + [dict get $pin_x 1]) / 2}]
+set pair_x(1) [expr {([dict get $pin_x 2] + [dict get $pin_x 3]) / 2}]
+set centre_x [expr {($pair_x(0) + $pair_x(1)) / 2}]
+
+set trunk_master [$db findMaster $trunk_buffer]
+set trunk_cells {}
+set trunk_nets {}
+set leaf_nets {}
+foreach iterm $partition_pins {
+  regexp {(\d+)$} [[$iterm getInst] getName] -> channel
+  set leaf [clock_cell $trunk_master cache_clk_leaf$channel [dict get $pin_x $channel] $trunk_y]
+  [$leaf findITerm Y] connect [odb::dbNet_create $block cache_clk_partition$channel]
+  $iterm connect [[$leaf findITerm Y] getNet]
+  lappend leaf_nets [[$leaf findITerm Y] getNet]
+  set leaf_of($channel) $leaf
+}
+set arms {}
+foreach pair {0 1} {
+  set arm [clock_cell $trunk_master cache_clk_pair$pair $pair_x($pair) $trunk_y]
+  set net [odb::dbNet_create $block cache_clk_pair$pair]
+  [$arm findITerm Y] connect $net
+  foreach channel [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    [$leaf_of($channel) findITerm A] connect $net
+  }
+  lappend arms $arm
+  lappend trunk_nets $net
+}
+set centre [clock_cell $trunk_master cache_clk_centre $centre_x $trunk_y]
+set centre_net [odb::dbNet_create $block cache_clk_centre]
+[$centre findITerm Y] connect $centre_net
+foreach arm $arms {
+  [$arm findITerm A] connect $centre_net
+}
+lappend trunk_nets $centre_net
+
+# trunk repeaters from the mux to the centre, at most trunk_step apart
+lassign [inst_centre [[output_of_net $root] getInst]] mux_x mux_y
+set span [expr {$centre_x - $mux_x}]
+set steps [expr {int(ceil($span / ($trunk_step * $dbu)))}]
+set downstream $centre
+for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+  set x [expr {$mux_x + $span * $step / $steps}]
+  set y [expr {$step == 0 ? $mux_y : $trunk_y}]
+  set repeater [clock_cell $trunk_master cache_clk_trunk$step $x $y]
+  set net [odb::dbNet_create $block cache_clk_trunk$step]
+  [$repeater findITerm Y] connect $net
+  [$downstream findITerm A] connect $net
+  lappend trunk_nets $net
+  set downstream $repeater
+}
+[$downstream findITerm A] connect $root
+lappend trunk_nets $root
+
+# Register taps on each arm of the H. The clock gates of each quarter hang
+# from a tap of their own, because a gate and the tree behind its 256
+# registers take about 100 ps more than an ungated branch, and the tree
+# below each gate tap is built with the rest.
+set taps {}
+set gate_taps {}
+foreach channel {0 1 2 3} {
+  set arm_net [[$leaf_of($channel) findITerm A] getNet]
+  set x [dict get $pin_x $channel]
+  set tap [clock_cell $trunk_master cache_clk_tap$channel $x [expr {$trunk_y + $row_height}]]
+  [$tap findITerm A] connect $arm_net
+  set net [odb::dbNet_create $block cache_clk_registers$channel]
+  [$tap findITerm Y] connect $net
+  dict set taps $channel $net
+  set gate_tap [clock_cell $trunk_master cache_clk_gates$channel $x [expr {$trunk_y + 2 * $row_height}]]
+  [$gate_tap findITerm A] connect $arm_net
+  set net [odb::dbNet_create $block cache_clk_gates$channel]
+  [$gate_tap findITerm Y] connect $net
+  dict set gate_taps $channel $net
+}
+set gates_of {}
+foreach iterm $registers {
+  lassign [iterm_centre $iterm] x
+  set nearest [nearest_channel $pin_x $x]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [dict get $gate_taps $nearest]
+    dict lappend gates_of $nearest $iterm
+  } else {
+    $iterm connect [dict get $taps $nearest]
+  }
+}
+
+# each gate tap stands at the middle of its gates
+dict for {channel pins} $gates_of {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [iterm_centre $iterm] pin_x_now pin_y_now
+    incr x $pin_x_now
+    incr y $pin_y_now
+  }
+  set tap [[output_of_net [dict get $gate_taps $channel]] getInst]
+  $tap setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+# scan_clk reaches the two west muxes and then runs east along the south
+# band. Each mux but that of cache_clk takes it through a branch buffer of
+# its own, where the tree is delayed in shift mode alone.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend scan_loads $iterm
+  }
+}
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+lassign [iterm_centre [lindex [[$block findBTerm scan_clk] getBPins] 0]] scan_x scan_y
+set feed [clock_cell $trunk_master scan_clk_feed [expr {$scan_x + 2 * $row_height}] $scan_y]
+[$feed findITerm A] connect $scan_net
+set feed_net [odb::dbNet_create $block scan_clk_feed]
+[$feed findITerm Y] connect $feed_net
+lappend trunk_nets $feed_net
+set cache_mux [[output_of_net $root] getInst]
+set muxes {}
+foreach iterm $scan_loads {
+  dict lappend muxes [$iterm getInst] $iterm
+}
+set south {}
+set scan_branches {}
+dict for {mux pins} $muxes {
+  lassign [inst_centre $mux] x y
+  if {$mux eq $cache_mux} {
+    foreach iterm $pins {
+      $iterm connect $feed_net
+    }
+  } elseif {$y < $trunk_y / 2} {
+    dict set south $x $mux
+  } else {
+    set branch [clock_cell $trunk_master scan_clk_branch_west $x [expr {$y - $row_height}]]
+    [$branch findITerm A] connect $feed_net
+    set net [odb::dbNet_create $block scan_clk_branch_west]
+    [$branch findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    lappend scan_branches $net $mux
+  }
+}
+set upstream $feed_net
+set index 0
+foreach x [lsort -integer [dict keys $south]] {
+  set mux [dict get $south $x]
+  lassign [inst_centre $mux] mux_x mux_y
+  set repeater [clock_cell $trunk_master scan_clk_south$index $mux_x [expr {$mux_y + $row_height}]]
+  [$repeater findITerm A] connect $upstream
+  set upstream [odb::dbNet_create $block scan_clk_south$index]
+  [$repeater findITerm Y] connect $upstream
+  lappend trunk_nets $upstream
+  set branch [clock_cell $trunk_master scan_clk_branch$index $mux_x [expr {$mux_y + 2 * $row_height}]]
+  [$branch findITerm A] connect $upstream
+  set net [odb::dbNet_create $block scan_clk_branch$index]
+  [$branch findITerm Y] connect $net
+  foreach iterm [dict get $muxes $mux] {
+    $iterm connect $net
+  }
+  lappend scan_branches $net $mux
+  incr index
+}
+if {$index != 4 || [llength $scan_branches] != 10} {
+  error "cts: scan_clk reaches $index muxes in the south band and [expr {[llength $scan_branches] / 2}] with a branch, not 4 and 5"
+}
+
+# The idle functional clock inputs meet scan_clk at each mux, where shift
+# mode times them as data; their nets are kept from hold repair.
+foreach port {cache_clk apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
+
+# wires of the trunk and the H
+create_ndr -name $trunk_rule -width *2 -spacing *2
+foreach net [concat $trunk_nets $leaf_nets] {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+set_net_routing -match_length 2.0 [get_nets [lmap net $leaf_nets {$net getName}]]
+detailed_placement
+set_dont_touch [get_cells {cache_clk_* scan_clk_*}]
+foreach inst [$block getInsts] {
+  if {[regexp {^(cache|scan)_clk_} [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# trees below the taps, behind the clock gates, and of the other clocks
+set clock_nets [lmap net [concat [dict values $taps] [dict values $gate_taps]] {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach port {apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
+  lappend clock_nets [[clock_mux_output $port] getName]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -load_ratio $clock_load_ratio -apply_ndr none
+
+# The trees behind the staging's clock gates, 256 registers each, end last.
+# Every other branch, the partitions' registers by their Liberty among them,
+# is delayed at its root to the mean of the gated branches, held under a cap
+# below the insertion limit.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# every mode is timed on the tree only once the constraints are read again
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes $mode_sdcs
+set arrivals {}
+foreach net $gated {
+  set arrival [branch_arrival $net]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set target [expr {min($register_target_cap, [tcl::mathop::+ {*}$arrivals] / [llength $arrivals])}]
+set measured {}
+foreach net [concat [dict values $taps] $gated] {
+  lappend measured $net [list branch_arrival $net]
+}
+foreach iterm $partition_pins {
+  lappend measured [$iterm getNet] [list partition_register_arrival [list $iterm] $::env(PARTITION_LIB_SS)]
+}
+balance_branches $measured $target $balance_buffer $balance_tolerance $::env(LAYOUT_DIR)/cts.balance.rpt
+
+# In shift mode every tree runs on scan_clk, and a tree that ends early
+# fails hold at the ports and on the functional paths between domains, so
+# each mux's scan_clk branch is delayed to the same mean.
+set scan_target [partition_register_arrival $partition_pins $::env(PARTITION_LIB_SS) shift_SS scan_clk early]
+set measured {}
+foreach {net mux} $scan_branches {
+  lappend measured $net [list mux_branch_arrival $mux $::env(PARTITION_LIB_SS)]
+}
+balance_branches $measured $scan_target $balance_buffer $balance_tolerance $::env(LAYOUT_DIR)/cts.scan_balance.rpt
+set_dont_touch [get_cells -quiet clock_balance*]
+
+# Read and write clocks of each channel's macros from a buffer and an
+# inverter of their own, hung on the register tree's nearest leaf, which a
+# macro's clock pins would otherwise slow by some 100 ps.
+set leaves [register_leaves [dict values $taps]]
+set read_master [$db findMaster $rclk_buffer]
+set inverter_master [$db findMaster $wclk_inverter]
+foreach channel {0 1 2 3} {
+  set reads [lsearch -all -inline -regexp [lmap iterm $read_clocks {list [[$iterm getInst] getName] $iterm}] "^u_buffer$channel\\."]
+  set writes [lsearch -all -inline -regexp [lmap iterm $write_clocks {list [[$iterm getInst] getName] $iterm}] "^u_buffer$channel\\."]
+  if {[llength $reads] != 4 || [llength $writes] != 4} {
+    error "cts: channel $channel has [llength $reads] read and [llength $writes] write clock pins, not 4 each"
+  }
+  macro_clock_driver $read_master read_clock$channel [lmap pair $reads {lindex $pair 1}] $leaves
+  macro_clock_driver $inverter_master write_clock$channel [lmap pair $writes {lindex $pair 1}] $leaves
+}
+detailed_placement
+set_dont_touch [get_cells {read_clock* write_clock*}]
+
+# port budgets follow the tree, so the constraints are read again once it stands
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes $mode_sdcs
+report_clock_latency
+report_insertion $::env(LAYOUT_DIR)/cts.insertion.rpt $partition_pins $::env(PARTITION_LIB_SS)
+
+set before [instance_names]
+# Only cells of failing paths are changed, and the ch_clk groups, whose
+# only misses are the scan links into the partitions, are left alone.
+repair_timing -setup -skip_buffer_removal -few_cells -within_reach
+detailed_placement
+check_placement -verbose
+write_hold_record $::env(LAYOUT_DIR)/cts.cells "" $before cts
+
+estimate_parasitics -placement
+report_scenes $::env(LAYOUT_DIR)/cts.scenes.rpt
+report_stage_timing cts
+save_stage cts

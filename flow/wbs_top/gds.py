@@ -1,0 +1,74 @@
+import os
+import sys
+
+import klayout.db as db
+
+kit = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF_FILE"]
+gds_file = os.environ["GDS_FILE"]
+macro_lefs = os.environ["MACRO_LEFS"].split()
+macro_gds = os.environ["MACRO_GDS"].split()
+empty_macros = os.environ.get("EMPTY_MACROS", "").split()
+lef_files = [f"{kit}/lef/asap7_tech_1x_201209.lef"] + [
+    f"{kit}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")
+] + [os.path.abspath(path) for path in macro_lefs]
+cell_files = [f"{kit}/gds/asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("R", "L", "SL")]
+
+technology = db.Technology()
+technology.load(f"{kit}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# LEF paths are given whole, or a DEF read from another folder loses its vias
+config.lef_files = lef_files
+config.read_lef_with_def = False
+
+# cells from the kit's layouts, never from their LEF abstracts
+cell_layouts = []
+for path in cell_files:
+    layout = db.Layout()
+    layout.read(path)
+    cell_layouts.append(layout)
+config.macro_layouts = cell_layouts
+config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# The partitions come from their own GDS. Reading it over the layout fills
+# their empty cells and keeps the kit cells that are already there.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in macro_gds:
+    names = {cell.name for cell in layout.each_cell() if cell.is_ghost_cell()}
+    source = db.Layout()
+    source.read(path)
+    name = source.top_cell().name
+    if name not in names:
+        sys.exit(f"gds: {path} holds {name}, which is no empty cell of the layout")
+    layout.read(path, merge)
+    print(f"gds: {name} from {path}")
+
+top = layout.top_cell()
+missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+unexpected = [name for name in missing if not any(name.startswith(prefix) for prefix in empty_macros)]
+if unexpected:
+    sys.exit(f"gds: no layout for {len(unexpected)} cells, such as {', '.join(unexpected[:3])}")
+
+# port shapes also on the drawn datatype, as for the partition
+drawn, pin = 0, 251
+copied = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != pin:
+        continue
+    shapes = top.shapes(index)
+    if shapes.is_empty():
+        continue
+    target = layout.layer(info.layer, drawn)
+    top.shapes(target).insert(shapes)
+    copied += shapes.size()
+
+layout.write(gds_file)
+print(f"gds: {gds_file} with {layout.cells()} cells, {len(missing)} empty macros, {copied} port shapes copied to datatype {drawn}")

@@ -1,0 +1,58 @@
+set kit $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
+
+foreach path [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_SPEF)] {
+  if {![file readable $path]} {
+    error "flat: cannot read $path"
+  }
+}
+
+# one corner a session, as sign-off times it
+set libs {}
+foreach group [list INVBUF_%_${corner}_nldm_220122.lib.gz SIMPLE_%_${corner}_nldm_211120.lib.gz \
+                 AO_%_${corner}_nldm_211120.lib.gz OA_%_${corner}_nldm_211120.lib.gz \
+                 SEQ_%_${corner}_nldm_220123.lib] {
+  foreach vt {RVT LVT SLVT} {
+    lappend libs $kit/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+lappend libs $kit/lib/NLDM/fakeregfile_128x64.lib
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# both levels' routed netlists, linked flat, each with its own parasitics
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design wbs_top
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+  read_spef -path $instance $::env(PARTITION_SPEF)
+}
+
+# The partition's own crossing bounds between cache_clk and its ch_clk,
+# restated for each copy, since the top's constraints see none of them.
+proc partition_crossings {} {
+  foreach channel {0 1 2 3} {
+    set channel_clock [get_clocks -quiet ch_clk$channel]
+    if {$channel_clock eq ""} {
+      continue
+    }
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks cache_clk] -to $channel_clock
+    set_false_path -hold -from [get_clocks cache_clk] -to $channel_clock
+    set_max_delay -ignore_clock_latency 1000 -from $channel_clock -to [get_clocks cache_clk]
+    set_false_path -hold -from $channel_clock -to [get_clocks cache_clk]
+  }
+}
+
+foreach mode {func shift} {
+  set_mode $mode
+  set ::clock_tree_built 1
+  read_sdc $::env([string toupper $mode]_SDC)
+  if {$mode eq "func"} {
+    partition_crossings
+  }
+  define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
+set_mode func
