@@ -15,7 +15,7 @@ r03   wbs_top     placement           -910.1     -316,555     not judged    0   
 r04   wbs_top     placement           -243.5     -35,486      not judged    30,996     not run   7,860
 r05   wbs_top     placement           +104.2     0            not judged    0          not run   7,870
 r06   wbs_channel GDS                 +82        0            +9 (FF)       0          0         5,014
-r07   wbs_channel whole sign-off      +71        0            +8.3          0          0         5,029
+r07   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
