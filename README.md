@@ -58,7 +58,7 @@ are in `runs/`.
 ## Building and testing
 
 The test command is `bash .ci/run`: the sign-off command's function checks
-(lock, design, testbench and mutants), the partition's synthesis and flow
+(lock, design, testbench, coverage and mutants), the partition's synthesis and flow
 through placement with its constraint and supply checks, the floorplan check, and the early sign-off of
 both levels.
 
