@@ -516,6 +516,11 @@ Not covered
 
 * Scan shift, netlists and timing. The bench runs on netlists under the
   sign-off command, and scan has its own simulation.
+* Reads of the descriptor arrays past entry 33. ``wbs_drain`` reads its
+  34-entry address and class arrays with a 6-bit slot, which the RTL gives as
+  unknown for slots 34 to 63. No run issues such a slot, and the equivalence
+  proof treats those reads as don't-care, so neither would show a scheduler
+  that did.
 * ``DESCRIPTORS`` other than the value in ``wbs_pkg``. The bench reads the
   package, so it runs at any size, but only one size is run.
 * The exact cycle in which a merge meets an issue is reached by sweeping the

@@ -17,8 +17,6 @@ top logic.
 sign-off (SIGNOFF PASS, run r07). The top is placed on its strip with timing
 met and no global-route overflow at placement, but it is not routed yet, so
 it has no GDS or whole sign-off; every open item stands in `signoff/pending`.
-The equivalence checker's proof of the placed partition ends undecided, so it
-is left out of CI and listed there too.
 
 ## Targets and measured results
 
@@ -59,7 +57,7 @@ are in `runs/`.
 
 The test command is `bash .ci/run`: the sign-off command's function checks
 (lock, design, testbench, coverage and mutants), the partition's synthesis and flow
-through placement with its constraint and supply checks, the floorplan check, and the early sign-off of
+through placement with its constraint and supply checks, the equivalence proof of the placed partition, the floorplan check, and the early sign-off of
 both levels.
 
 | target | what it does |
