@@ -85,6 +85,17 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 # release is resynchronized, so no hold check
 set_false_path -hold -from [get_ports apb_rst_n]
 
+# scan links between cache_clk and the channel clocks
+# The partitions hold every functional crossing, so at this level only the scan links from a cache_clk lockup latch
+# into a partition's ch_clk segment pass between these clocks. They carry nothing while scan_en is low, and a bound of
+# one cycle of the faster clock keeps them short.
+foreach channel {0 1 2 3} {
+  # scan link into the ch_clk segment of each partition
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks cache_clk] -to [get_clocks ch_clk$channel]
+  # asynchronous clocks, so no hold check
+  set_false_path -hold -from [get_clocks cache_clk] -to [get_clocks ch_clk$channel]
+}
+
 # crossings between apb_clk and cache_clk in the register file
 # configuration words and counter snapshots are held while a synchronized toggle qualifies them, so each
 # direction is bounded by the shorter period and has no hold check

@@ -17,6 +17,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # mode: scan shift
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# functional clocks held low
+# The integration notes require the functional clocks to be held low in scan shift. Each mux is built of gates that
+# also join scan_clk and the functional clock in one term, so a toggling input there would be timed as a clock gate.
+set_case_analysis 0 [get_ports {cache_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3 apb_clk}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,7 +41,7 @@ set_input_delay {*}$scan_side -min 0 $data_inputs
 set_output_delay {*}$scan_side -max 500 $data_outputs
 set_output_delay {*}$scan_side -min 0 $data_outputs
 
-# functional clocks and raw resets reach only their deselected muxes and the synchronizers that scan_mode holds off
-set idle_inputs [get_ports {cache_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3 apb_clk cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3 apb_rst_n}]
+# raw resets reach only the synchronizers that scan_mode holds off
+set idle_inputs [get_ports {cache_rst_n ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3 apb_rst_n}]
 set_input_delay {*}$scan_side -max 500 $idle_inputs
 set_input_delay {*}$scan_side -min 0 $idle_inputs

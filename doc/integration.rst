@@ -146,7 +146,9 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 shifted by ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1.
 ``scan_mode`` replaces every functional clock by ``scan_clk`` and holds every
-reset inactive. Each chain passes through a segment of every partition, with
+reset inactive. The functional clock inputs must be held low while
+``scan_mode`` is 1, because each clock multiplexer is built of gates and is
+timed for shift with those inputs at 0. Each chain passes through a segment of every partition, with
 lockup latches wherever it changes clock tree. Chains are stitched in the
 layout, so the RTL ties ``scan_out`` to 0, and the chain order comes with the
 netlist.

@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; functional mode holds scan_en low"
 
+# scan structures added in the layout
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch wherever a chain passes from one clock tree to another, between the top and each partition"
+
 [[macro]]
 name = "wbs_channel"
 lef = "build/wbs_channel/views/wbs_channel.lef"

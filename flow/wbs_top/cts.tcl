@@ -327,8 +327,11 @@ balance_branches $measured $scan_target $balance_buffer $balance_tolerance $::en
 set_dont_touch [get_cells -quiet clock_balance*]
 
 # Read and write clocks of each channel's macros from a buffer and an
-# inverter of their own, hung on the register tree's nearest leaf, which a
-# macro's clock pins would otherwise slow by some 100 ps.
+# inverter of their own, which a macro's clock pins would otherwise slow by
+# some 100 ps. The write inverter hangs on the register tree's nearest leaf.
+# The read buffer hangs on the channel's register tap, ahead of that tree,
+# because from a leaf the read clocks arrived at 667 to 685 ps, past the
+# specification's 595 ps to every sink.
 set leaves [register_leaves [dict values $taps]]
 set read_master [$db findMaster $rclk_buffer]
 set inverter_master [$db findMaster $wclk_inverter]
@@ -338,7 +341,9 @@ foreach channel {0 1 2 3} {
   if {[llength $reads] != 4 || [llength $writes] != 4} {
     error "cts: channel $channel has [llength $reads] read and [llength $writes] write clock pins, not 4 each"
   }
-  macro_clock_driver $read_master read_clock$channel [lmap pair $reads {lindex $pair 1}] $leaves
+  set tap_net [dict get $taps $channel]
+  set tap [list [list $tap_net {*}[iterm_centre [output_of_net $tap_net]]]]
+  macro_clock_driver $read_master read_clock$channel [lmap pair $reads {lindex $pair 1}] $tap
   macro_clock_driver $inverter_master write_clock$channel [lmap pair $writes {lindex $pair 1}] $leaves
 }
 detailed_placement

@@ -31,8 +31,12 @@ repair_timing -setup -skip_buffer_removal -few_cells -within_reach
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
-write_hold_record $::env(LAYOUT_DIR)/grt.cells $::env(LAYOUT_DIR)/hold.cells $before grt
+
+# Top nets run for hundreds of microns on M4 to M7, so antenna diodes go in
+# on the global route, ahead of detailed routing.
+repair_antennas -iterations 3
 check_placement -verbose
+write_hold_record $::env(LAYOUT_DIR)/grt.cells $::env(LAYOUT_DIR)/hold.cells $before grt
 
 estimate_parasitics -global_routing
 report_scenes $::env(LAYOUT_DIR)/grt.scenes.rpt

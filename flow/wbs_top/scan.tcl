@@ -169,12 +169,19 @@ proc pin_place {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Chain i: the top's cache_clk flops, each partition's chain i, which starts
-# on its ch_clk tree and ends on cache_clk, then the register file's flops.
-# The scan ports are timed on cache_clk, so the chain starts on that tree,
-# and the register file comes last, where its crossing into cache_clk
-# already has a bound. The top's two ch_clkK flops of each channel's reset
-# synchronizer lead the partition segment of chain K, on the same tree.
+# Chain i runs from its west pin through each partition's chain i, which
+# starts on its ch_clk tree and ends on cache_clk, then back west through the
+# register file's flops to its output pin. The top's cache_clk slice i is
+# taken where the chain passes it, between the partitions on either side of
+# its mean x, so that no link crosses the strip more than the return does.
+# The top's two ch_clkK flops of each channel's reset synchronizer lead the
+# partition segment of chain K, on the same tree. The scan inputs are timed
+# on cache_clk, so a chain that enters a partition first still passes a
+# cache_clk lockup latch beside its pin.
+set partition_x {}
+foreach partition $partitions {
+  lappend partition_x [lindex [centre_of $partition] 0]
+}
 set chains {}
 set spent_ties {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -189,9 +196,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set record {}
   set index 0
-  add_flops cache_clk [lindex [dict get $groups cache_clk] $chain]
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set last_place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  set slice [lindex [dict get $groups cache_clk] $chain]
+  set slice_x 0
+  foreach inst $slice {
+    incr slice_x [lindex [centre_of $inst] 0]
+  }
+  set slice_x [expr {$slice_x / [llength $slice]}]
+  set slot 0
+  foreach x $partition_x {
+    if {$x < $slice_x} {
+      incr slot
+    }
+  }
+
+  set position 0
   foreach partition $partitions {
     regexp {(\d+)$} [$partition getName] -> channel
+    if {$position == $slot} {
+      if {$position > 0} {
+        add_lockup $chain [incr index] cache_clk $last_place
+      }
+      add_flops cache_clk $slice
+    }
     add_lockup $chain [incr index] cache_clk $last_place
     if {$chain == $channel} {
       set pair {}
@@ -205,6 +234,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [net_of $block $output "scan_partition_${channel}_$chain"]
     lappend record "partition:[$partition getName]"
     set last_place [pin_place $output]
+    incr position
+  }
+  if {$slot == [llength $partitions]} {
+    add_lockup $chain [incr index] cache_clk $last_place
+    add_flops cache_clk $slice
   }
   add_lockup $chain [incr index] cache_clk $last_place
   add_flops apb_clk [lindex [dict get $groups apb_clk] $chain]

@@ -25,8 +25,13 @@ set macro_halo 1.08
 # had at the busiest full cut of the band, and given 64%, still 2% more at
 # one cut, so the nets get 0.64 / 1.02 of the tracks. The cache_clk trunk and
 # its repeaters take 4 um more.
+# After scan, the clock trees and repair, 2,044 nets crossed the strip centre,
+# where the band then had 2,090 tracks, because both intake skids were placed
+# east of the centre and the demand data crossed it twice. Holding the skids
+# in regions on their own side doubled the demand of the placement-stage
+# global route, so the band is sized for half its tracks instead.
 set band_nets 993
-set band_track_use 0.63
+set band_track_use 0.50
 set band_layers {M2 M4 M6}
 set clock_trunk_height 4.0
 
