@@ -458,32 +458,36 @@ All twelve runs pass in Verilator and in the four-state simulator on the RTL
 with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
 
-Coverage and mutants were measured by the sign-off command on the full
-bench. Lines and branches count every module once.
+The figures below come from the sign-off coverage and mutant checks on
+commit 7960cb2, run on both configurations with the full bench. Lines and
+branches count every module once. The partition's figures are those of
+``u_channel0`` in the top-level bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 28 28 14
 
    * - item
-     - result
+     - ``wbs_top``
+     - ``wbs_channel``
      - bar
    * - lines
-     - 950 of 950 (100%)
+     - 951 of 951 (100%)
+     - 409 of 409 (100%)
      - 90%
    * - branches
      - 322 of 323 (99.7%)
+     - 146 of 146 (100%)
      - 90%
    * - mutants, all logic
      - 28 of 30 caught
+     - 29 of 30 caught, 1 set aside
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught, 1 proved equivalent, 2 set aside
+     - 17 of 20 caught
      - 14 of 20
 
-The mutant figures come from the bench before the snapshot read cut by a
-cache reset was added and before the last change of the bank fold, the
-alternation and the clamp, and were not run again on the RTL that has them.
 The one uncovered branch is a status read that finds the previous snapshot
 still crossing (``wbs_regfile``).
 
@@ -499,11 +503,29 @@ still crossing (``wbs_regfile``).
    * - ``wbs_scheduler``: pending hold timer not cleared by a reset or a
        FIFO clear
      - A hold started before a clear ends within 16 cycles, and the
-       handshake keeps the scheduler from issuing for longer than that, so
-       the stale end meets no pending flag.
-   * - ``wbs_fifo_reset``: count of CLEARED starting at 1
-     - CLEARED lasts three cycles instead of four. Both pointer synchronizers
-       still settle within three cycles, so no run can see it.
+       handshake keeps the scheduler from issuing for about that long, so
+       the stale end meets no pending flag. The margin is a few cycles and
+       has not been measured.
+   * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1
+     - The first visit after a cache reset writes channel 0 one cycle early
+       with a gain of 0, which only clamps the reset rate again. The value
+       can differ only when a configuration push lands at the release, and
+       then for one cycle, which the 8-cycle bound of the rate allows.
+   * - ``wbs_desc_table``: allocation of entry 23 taken as made in every
+       cycle in which it is the lowest free entry (age bit against entry 9)
+     - The bit is set again by the real allocation of entry 23, and while
+       entry 23 is free no order that uses it is read.
+   * - ``wbs_desc_table``: request inverted in the address load of entry 33
+     - Entry 33 should take the address of the request before its own when
+       it is allocated, which the credit audit of ``reset_channel`` reaches
+       on channel 0. The run passes, and the cause is not yet known.
+   * - ``wbs_fifo_reset``: DONE not restarted by ``hack`` still high
+     - The cache side returns to RUN before the channel side has dropped
+       ``hack``, but the channel side reads only after it has seen ``creq``
+       low, so no pointer is used early.
+   * - ``wbs_fifo_reset``: CLEARED left after one cycle instead of four
+     - Both pointer synchronizers settle within the handshake's own round
+       trip, so no run can see it.
 
 Two earlier survivors were answered with tests: the scan clock multiplexer
 (scan mode with ``scan_clk`` held, in ``apb_regs``) and a data bit of the
@@ -543,3 +565,105 @@ Not covered
   controller reads that make a bank busy without a line.
 * Counter wrap-around and ``apb_pprot``, which is driven at random but has no
   effect to check.
+
+Own checks
+----------
+
+These scripts cover the targets that the sign-off command does not
+measure. Each was run once on a damaged copy of its input, and the table
+gives the damage and the message that made it fail. A script that cannot
+read an input, meets a line it cannot parse or is stopped by its time limit
+exits with an error, which the Makefile treats as a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 28 26
+
+   * - script
+     - measures
+     - bad input
+     - message
+   * - ``scripts/clock_report.tcl``
+     - skew, insertion delay and sink slew per domain in the partition
+     - routed partition with a constraint file whose ``ch_clk`` is renamed
+     - ``MISS ch_clk is no clock of the constraints``
+   * - ``scripts/clock_report_top.tcl``
+     - ``cache_clk`` skew and insertion from the top pin, across both levels
+     - the top after hold repair, with placement estimates (not damaged, it
+       misses on its own)
+     - ``MISS cache_clk skew through the hierarchy 178.6 ps over 100.0`` and
+       ``MISS cache_clk insertion 684.6 ps over the limit of 595.0``
+   * - ``scripts/hold_share.tcl``
+     - hold buffers and delay cells over cell area, per corner
+     - routed partition with one buffer named as the hold repair names its
+       own but missing from the record, and a copy with 6,000 delay cells
+       added
+     - ``hold99999 is not in .../final.cells`` and
+       ``hold_share: 3 corners over the limit`` (11.90%)
+   * - ``scripts/slvt_share.tcl``
+     - SLVT cells over all cells of a level
+     - routed partition with every second cell swapped to SLVT
+     - ``slvt_share: wbs_channel, 1 misses`` (50.1% against 28.0%)
+   * - ``scripts/floorplan_report.tcl``
+     - utilization and the width of every plain channel
+     - the top with ``u_channel2`` moved 2.16 um east
+     - ``MISS plain channel 14.040 um between u_channel1 and u_channel2,
+       over 12.0``
+   * - ``scripts/flat_timing.tcl``
+     - setup and hold of both levels linked flat, per mode and path group
+     - the top with parasitics estimated under the functional constraints,
+       which leave the scan clock and scan enable trees without wires
+     - ``flat: 706 loaded drivers in func without parasitics``
+   * - ``scripts/check_floorplan.tcl``
+     - settings, keep-out, utilization, pin sides and layers, scan flops
+     - partition floorplan with ``ch_valid`` moved to the north edge
+     - ``MISS port ch_valid is on the north edge, not south``
+   * - scan shift of the partition
+     - every chain shifts a random stream from ``scan_in`` to ``scan_out``
+     - routed partition netlist with one scan input tied to 0
+     - ``chain 6 cycle 532: scan_out 1, expected 0`` and ``BENCH FAIL``
+
+Three faults were found in the scripts and mended. ``hold_share.tcl``
+trusted the record alone, so a hold buffer that the record missed was not
+counted. It now stops on any cell named as the hold repair names its own that
+the record lacks, and counts every delay cell of the layout. ``flat_design.tcl``
+read the shift constraints before that mode had a scene, so the port budgets
+could not find the mean clock arrival and fell back to an ideal clock. This
+gave a shift hold slack of -539 ps at SS that was not real. The scenes are now
+defined first, then the parasitics and the constraints are read, and a
+constraint that names nothing is an error. It also stops when a loaded net
+has no parasitics. ``flat_timing.tcl`` reported clock groups only, so every
+path bounded by ``set_max_delay`` was left out. It now reports every path
+group and fails on a clock without a timed path.
+
+Flat timing was run at SS, TT and FF on the top after hold repair (there is
+no routed top yet), with placement estimates for the top and the routed
+partition's own parasitics. The results below are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - worst functional setup (ps)
+     - worst functional hold (ps)
+     - worst shift hold (ps)
+   * - SS
+     - -231.8 (max_delay group)
+     - 26.4
+     - -72.1
+   * - TT
+     - -26.5 (max_delay group)
+     - 14.9
+     - -50.8
+   * - FF
+     - 84.3 (max_delay group)
+     - 9.6
+     - -43.9
+
+The failing max_delay paths are the scan links from ``scan_in`` into the
+``ch_clk`` segments of the partitions, which are already listed as open.
+
+Not run: the scan shift simulation of the top (no routed top), the four-state
+reset check on a damaged input, the clock reports at TT and FF, and the
+floorplan and SLVT reports of the top's final layout.

@@ -26,6 +26,17 @@ foreach lib $libs {
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design wbs_top
+foreach instance $partitions {
+  if {[get_cells -quiet $instance] eq ""} {
+    error "flat: no instance $instance in $::env(TOP_NETLIST)"
+  }
+}
+
+# scenes first, so that the parasitics reach both modes
+foreach mode {func shift} {
+  set_mode $mode
+  define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
 read_spef $::env(TOP_SPEF)
 foreach instance $partitions {
   read_spef -path $instance $::env(PARTITION_SPEF)
@@ -46,13 +57,49 @@ proc partition_crossings {} {
   }
 }
 
+# The port budgets count from the mean clock arrival at the registers, which
+# only a mode with a scene can measure, so the constraints come after the scenes.
+source flow/common/stage.tcl
 foreach mode {func shift} {
   set_mode $mode
   set ::clock_tree_built 1
-  read_sdc $::env([string toupper $mode]_SDC)
+  read_constraints $::env([string toupper $mode]_SDC)
   if {$mode eq "func"} {
     partition_crossings
   }
-  define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
+set_mode func
+
+# every loaded net needs parasitics, in both modes; tie cells and unloaded outputs need none
+foreach mode {func shift} {
+  set_mode $mode
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {[string match Found* $name]} {
+      break
+    }
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "flat: unparsed line of the annotation report: $line"
+    }
+    if {[get_cells -quiet -of_objects $pin -filter {ref_name =~ TIE*}] ne ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter {direction == input}]] > 0} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "flat: [llength $bare] loaded drivers in $mode without parasitics, first [lrange $bare 0 4]"
+  }
 }
 set_mode func

@@ -1,15 +1,13 @@
 source scripts/flat_design.tcl
 
-# setup and hold by clock, worst slack and the sum of the failing ones, in ps
-proc slack_of {scene side clock} {
-  set worst ""
+# worst slack of a path group and the sum of its failing ends, in ps
+proc slack_of {scene side group} {
   set total 0.0
-  foreach path [find_timing_paths -path_delay $side -scenes $scene -path_group $clock \
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -path_group [list $group] \
                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-    set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [get_property $path slack]}]
   }
-  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -path_group $clock -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -path_group [list $group] -group_path_count 1] 0]
   if {$path eq ""} {
     return ""
   }
@@ -17,38 +15,44 @@ proc slack_of {scene side clock} {
 }
 
 set report [open $::env(LAYOUT_DIR)/flat_timing_$corner.rpt w]
-puts $report [format "%-9s %-10s %10s %12s %10s %12s" scene clock setup_wns setup_tns hold_wns hold_tns]
+puts $report [format "%-9s %-12s %10s %12s %10s %12s" scene group setup_wns setup_tns hold_wns hold_tns]
 set misses 0
-set timed 0
+
+# Every path group counts, not the clocks alone, because the crossings, the
+# reset bounds and the scan links are timed in the max_delay group.
 foreach mode {func shift} {
   set scene ${mode}_$corner
   set_mode $mode
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set setup [slack_of $scene max $name]
-    set hold [slack_of $scene min $name]
-    if {$setup eq "" && $hold eq ""} {
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
       continue
     }
+    set setup [slack_of $scene max $group]
+    set hold [slack_of $scene min $group]
+    if {$setup eq "" && $hold eq ""} {
+      if {$group in $clocks} {
+        puts $report "MISS $scene clock $group has no timed path"
+        incr misses
+      }
+      continue
+    }
+    set row {}
     foreach side {setup hold} {
       if {[set $side] eq ""} {
         set $side {0.0 0.0}
-        set ${side}_text {none none}
+        lappend row none none
       } else {
-        set ${side}_text [lmap value [set $side] {format %.1f $value}]
+        lappend row {*}[lmap value [set $side] {format %.1f $value}]
       }
     }
-    puts $report [format "%-9s %-10s %10s %12s %10s %12s" $scene $name {*}$setup_text {*}$hold_text]
-    incr timed
+    puts $report [format "%-9s %-12s %10s %12s %10s %12s" $scene [string map {" " _} $group] {*}$row]
     if {[lindex $setup 0] < 0 || [lindex $hold 0] < 0} {
       incr misses
     }
   }
 }
-if {$timed == 0} {
-  error "flat: no clock has a timed path"
-}
-puts $report "flat_timing: $corner, $misses clocks with a failing path"
+puts $report "flat_timing: $corner, $misses groups failing or untimed"
 close $report
 
 set file [open $::env(LAYOUT_DIR)/flat_timing_$corner.rpt]

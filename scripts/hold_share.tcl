@@ -17,12 +17,16 @@ proc area_of {master} {
 
 # cell area of the level's own cells, without macros, fill and taps
 set cell_area 0.0
+set delay_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + [area_of $master]}]
+  if {[string match HB* [$master getName]]} {
+    dict set delay_cells [$inst getName] $master
+  }
 }
 if {$cell_area == 0.0} {
   error "hold_share: $::env(DEF_FILE) holds no cells"
@@ -35,6 +39,7 @@ close $file
 set hold_area 0.0
 set counted 0
 set by_stage {}
+set recorded {}
 foreach line $lines {
   if {[llength $line] != 3} {
     error "hold_share: unreadable line in $::env(HOLD_RECORD): $line"
@@ -50,10 +55,28 @@ foreach line $lines {
   }
   set hold_area [expr {$hold_area + [area_of $master]}]
   dict incr by_stage $stage
+  dict set recorded $name 1
+  dict unset delay_cells $name
   incr counted
 }
 if {$counted == 0} {
   error "hold_share: $::env(HOLD_RECORD) names no cell"
+}
+
+# A cell named as the hold repair names its own but missing from the record
+# means the record is stale, so the share would be too low.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^hold(_input_)?[0-9]+$} $name] && ![dict exists $recorded $name]} {
+    error "hold_share: $name is not in $::env(HOLD_RECORD)"
+  }
+}
+
+# delay cells serve hold alone, so those that setup repair bought count too
+dict for {name master} $delay_cells {
+  set hold_area [expr {$hold_area + [area_of $master]}]
+  dict incr by_stage other
+  incr counted
 }
 
 # one repair serves every scene, so the same cells stand at each corner
