@@ -16,6 +16,7 @@ r04   wbs_top     placement           -243.5     -35,486      not judged    30,9
 r05   wbs_top     placement           +104.2     0            not judged    0          not run   7,870
 r06   wbs_channel GDS                 +82        0            +9 (FF)       0          0         5,014
 r07   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
+r08   wbs_top     detailed route      -199.0     n/a          +4.0          0          4,076     n/a
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the

@@ -14,15 +14,17 @@ top logic.
 ![placed top](runs/wbs_top_place.png)
 
 **Status: not signed off.** The partition `wbs_channel` passes its whole
-sign-off (SIGNOFF PASS, run r07). The top is placed on its strip with timing
-met and no global-route overflow at placement, but it is not routed yet, so
-it has no GDS or whole sign-off; every open item stands in `signoff/pending`.
+sign-off (SIGNOFF PASS, run r07). The top passes global route with no
+overflow, but detailed routing leaves 4,076 violations under the north pins
+(run r08), so it has no GDS, timing views or whole sign-off yet; every open
+item stands in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and measured results
 
 Partition figures are from the whole sign-off of `wbs_channel`, which passed
 (run r07, layout and configuration of commit f27651f). Top figures are from its
-placement (run r05, commit 48a3274): the top is not yet routed. Figures that
+placement (run r05, commit 48a3274) and its global route (run r08, commit
+e199794): the top is not yet routed clean. Figures that
 rest on the SRAMs' typical-only timing model are estimates.
 
 | target (specification) | limit | measured | run |
@@ -37,9 +39,14 @@ rest on the SRAMs' typical-only timing model are estimates.
 | SLVT share | <= 28% of cells | 0.2% partition (routed), 5.1% top (placed) | r07, r05 |
 | plain channels between partitions | <= 12 um | 11.88 um | r05 |
 | top setup at placement, SS | within 5% of the period | +104.2 ps `cache_clk`, +384.7 ps `ch_clk` | r05 |
-| top global route | no overflow | 0 | r05 |
-| top hold, insertion (595 ps), skew (100 ps), hold buffers (10%), IR drop (2.5%) | as listed | not signed off: the top's first clock tree gave 364 to 378 ps to the partition pins and 682 to 710 ps to the SRAM read clocks, functional hold met at SS/TT/FF with 2.33% hold cells, and global route overflows (listed in `signoff/pending`) | commit b6515d5 |
-| outline | 6:1 strip | 604.6 x 109.4 um, 5.53:1 (listed in `signoff/pending`) | r05 |
+| top global route | no overflow | 0 at placement and after scan, trees and repair | r05, r08 |
+| top setup at global route, SS | WNS >= 0 | -199.0 ps (not met) | r08 |
+| top hold at global route, SS / TT / FF | >= 0 | +29.7 / +17.7 / +10.7 ps functional, +29.7 / +17.7 / +4.0 ps shift | r08 |
+| top `cache_clk` insertion to the partition pins | <= 330 ps | 360.5 to 361.8 ps (not met) | r08 |
+| top insertion to every sink | <= 595 ps | registers 523.6 to 587.1 ps, SRAM read clocks 572.5 to 606.7 ps (not met) | r08 |
+| top detailed route | no violations | 4,076 violations (not met) | r08 |
+| top skew, hold buffers (10%), IR drop (2.5%) | as listed | not measured on a routed top | |
+| outline | 6:1 strip | 604.6 x 116.4 um, 5.20:1 (listed in `signoff/pending`) | r08 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
