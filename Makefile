@@ -93,3 +93,37 @@ runs/%_place.png: $(BUILD_DIR)/%/place.png
 
 pictures: runs/wbs_channel_place.png runs/wbs_top_place.png
 .PHONY: pictures
+
+# sign-off of both levels from a clean build, then the own checks
+# Every step runs even where an earlier one fails, and the target fails if any did.
+# A partition's run must stand under build/signoff, where the top's level check reads it.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff handoff
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory -k backend-channel || failed="$$failed backend-channel"; \
+	signoff run signoff/wbs_channel.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-wbs_channel"; \
+	$(MAKE) --no-print-directory -k backend-top || failed="$$failed backend-top"; \
+	signoff run signoff/wbs_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-wbs_top"; \
+	$(MAKE) --no-print-directory -k checks-top xcheck || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels pass and every own check passes"
+
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist and constraints
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+handoff: backend-channel backend-top
+	@rm -rf $(HANDOFF_DIR)
+	@for level in wbs_channel wbs_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/views/$$level.lef \
+	    $(HANDOFF_DIR)/$$level/; \
+	  for corner in SS TT FF; do \
+	    cp $(BUILD_DIR)/$$level/views/$${level}_$$corner.lib $(BUILD_DIR)/$$level/views/$${level}_$$corner.spef \
+	      $(HANDOFF_DIR)/$$level/; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
+	  mv $(HANDOFF_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  mv $(HANDOFF_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	done
+	@ls $(HANDOFF_DIR)/*
