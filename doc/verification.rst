@@ -280,7 +280,14 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        must still take demand lines. Then the link opens and demand lines to
        channel 0 are measured while the flush port stays busy. Last, the
        rate is set to ``8'h30`` with both ports busy on channel 0, and the
-       flush lines are measured.
+       flush lines are measured. Then, on each channel, ``DESCRIPTORS`` - 1
+       demand lines wait behind a closed link, one credit is given and the
+       last line is sent 0 to 9 cycles later, so that in one of these tries
+       the last descriptor is taken at the edge at which the departing line
+       frees its own. Every line must then leave with its own address. Each
+       try starts at the ``cache_clk`` edge that follows an edge of the
+       channel's ``ch_clk`` most closely, because the departure is seen at an
+       edge that depends on the phase of the two clocks.
    * - ``bank_pending``
      - Six lines to one bank behind a controller that keeps it idle. Two
        lines to one bank and one to another with no link credit for 110
@@ -448,8 +455,10 @@ Running
 fails. ``make xcheck`` runs the reset check. The simulator and its options
 are set in ``tools/sim.mk``. The bench writes no files and uses no
 hierarchical reference into ``dut``, so the sign-off command can run it on
-the RTL and on netlists. All twelve runs together take about 7 s in
-Verilator and 12 s in the four-state simulator.
+the RTL and on netlists. All twelve runs together took about 18 s in
+Verilator and 17 s in the four-state simulator, not counting the builds, on
+a machine that was running a layout at the same time. ``credits`` alone
+took 2.6 s in Verilator.
 
 Results
 -------
@@ -516,9 +525,20 @@ still crossing (``wbs_regfile``).
      - The bit is set again by the real allocation of entry 23, and while
        entry 23 is free no order that uses it is read.
    * - ``wbs_desc_table``: request inverted in the address load of entry 33
-     - Entry 33 should take the address of the request before its own when
-       it is allocated, which the credit audit of ``reset_channel`` reaches
-       on channel 0. The run passes, and the cause is not yet known.
+     - Now caught by ``credits``, in its tries with a full channel. The
+       lowest free entry is a register, so it still names entry 33 in the
+       cycle after that entry is allocated. No request can come in that
+       cycle, and the inverted load takes the right address one cycle late.
+       The address stays wrong only when another entry is freed at the
+       allocation edge, which moves the lowest free entry away. Entry 33 then
+       keeps the address of the request before, and its line leaves under
+       that address (``line ... carries data of no accepted copy``, preceded
+       by a same-bank failure when both lines leave back to back). A copy of
+       the RTL with this fault fails ``credits`` in both simulators, on every
+       channel at the offset of 5 cycles. Without the new tries it passes
+       every run in Verilator, and fails ``random`` with seeds 2 and 3 only
+       in the four-state simulator, where the random draws fall in another
+       order. The figures above were not run again with this test.
    * - ``wbs_fifo_reset``: DONE not restarted by ``hack`` still high
      - The cache side returns to RUN before the channel side has dropped
        ``hack``, but the channel side reads only after it has seen ``creq``
@@ -622,6 +642,20 @@ exits with an error, which the Makefile treats as a failure.
      - every chain shifts a random stream from ``scan_in`` to ``scan_out``
      - routed partition netlist with one scan input tied to 0
      - ``chain 6 cycle 532: scan_out 1, expected 0`` and ``BENCH FAIL``
+   * - ``tb/wbs_reset_xcheck_tb.sv`` (``make xcheck``)
+     - no control output of the top unknown once the resets have acted
+     - RTL with the reset taken off the ``ch_first`` register of the link,
+       which keeps its next-state logic
+     - ``BENCH FAIL unknown control output at 71.304 ns: ready 000 rsp 000
+       ch_valid 0000 ch_first xxxx pready 0 pslverr 0 scan_out 0000`` and
+       ``BENCH FAIL 457 cycles with an unknown control output``
+
+The reset check sees only unknown values. A second copy, with the reset
+taken off ``lkp_ready`` alone, passed it, because that register loads
+``!accept`` in reset and reads 1 there, not X. The bench catches that fault
+instead (``reset_cache``: ``BENCH FAIL ready 001 during cache reset``), so a
+register without reset that reaches a known but wrong value in reset is left
+to the bench.
 
 Three faults were found in the scripts and mended. ``hold_share.tcl``
 trusted the record alone, so a hold buffer that the record missed was not
@@ -664,6 +698,6 @@ partition's own parasitics. The results below are not sign-off figures.
 The failing max_delay paths are the scan links from ``scan_in`` into the
 ``ch_clk`` segments of the partitions, which are already listed as open.
 
-Not run: the scan shift simulation of the top (no routed top), the four-state
-reset check on a damaged input, the clock reports at TT and FF, and the
-floorplan and SLVT reports of the top's final layout.
+Not run: the scan shift simulation of the top (no routed top), the clock
+reports at TT and FF, and the floorplan and SLVT reports of the top's final
+layout.

@@ -25,6 +25,9 @@ module wbs_tb;
   // flush lines that the port may still hold in its skid buffer beyond the cap
   localparam int SKID_LINES = 2;
 
+  // cache_clk cycles by which the last line of a full channel is delayed, one per try
+  localparam int LAST_LINE_OFFSETS = 10;
+
   // a bank shown busy this many ch_clk cycles before a line is accepted is seen busy by the
   // scheduler when the line commits
   localparam int BUSY_MARGIN_CYCLES = 2;
@@ -653,6 +656,27 @@ module wbs_tb;
 
   task automatic ch_cycles(int k, int count);
     repeat (count) @(posedge ch_clk[k]);
+  endtask
+
+  // a departure is seen at a cache_clk edge that depends on the phase of the two clocks, so a
+  // try waits for the cache_clk edge, of the next 16, that follows an edge of ch_clk k most
+  // closely
+  task automatic align_to_link(int k);
+    realtime link_edge;
+    realtime best_lag = CH_PERIOD;
+    int best = 0;
+    @(posedge ch_clk[k]);
+    link_edge = $realtime;
+    @(posedge cache_clk);
+    for (int n = 0; n < 16; n++) begin
+      realtime lag = $realtime + n * cache_period - link_edge;
+      lag -= CH_PERIOD * $floor(lag / CH_PERIOD);
+      if (lag < best_lag) begin
+        best_lag = lag;
+        best = n;
+      end
+    end
+    cycles(best);
   endtask
 
   // addr[6:2] feed the bank bits one to one and addr[1:0] no bank bit, so they set the
@@ -1724,7 +1748,42 @@ module wbs_tb;
     end
     traffic_stop();
     set_rate_config(0, TARGET_RESET, GAIN_RESET, FLOOR_RESET, CEIL_RESET);
+    check_last_descriptor();
     quiesce();
+  endtask
+
+  // with all but one descriptor held behind a closed link, the last line comes in while one
+  // held line leaves, at every offset around that departure, so that the last descriptor is
+  // taken at the edge at which another is freed
+  task automatic check_last_descriptor();
+    for (int k = 0; k < CHANNELS; k++) begin
+      close_link(k);
+      for (int offset = 0; offset < LAST_LINE_OFFSETS; offset++) begin
+        line_addr_t held [$];
+        for (int i = 0; i < DESCRIPTORS; i++) begin
+          held.push_back(next_addr(k));
+        end
+        for (int i = 0; i < DESCRIPTORS - 1; i++) begin
+          send(PORT_DEMAND, held[i]);
+        end
+        wait_intake_idle();
+        cycles(40);
+
+        // one line leaves as the last comes in
+        align_to_link(k);
+        credit_grants[k] += 1;
+        send(PORT_DEMAND, held[$], offset);
+        cycles(40);
+
+        // every line leaves with its own address
+        credit_grants[k] += DESCRIPTORS - 1;
+        foreach (held[i]) begin
+          wait_sent(held[i], 600, $sformatf("ch%0d, offset %0d, line %0d of a full channel", k,
+                                            offset, i));
+        end
+      end
+      credit_mode[k] = CREDIT_CONTINUOUS;
+    end
   endtask
 
   task automatic run_bank_pending();
