@@ -427,7 +427,10 @@ In shift mode every domain runs on ``scan_clk``, but the trees of the top and
 the partitions keep their different insertion delays. A chain segment stays on
 one clock tree. Wherever a chain passes from one tree to another (top and
 partition, or ``cache_clk`` and ``ch_clk``), a lockup latch clocked by the
-launching tree holds the bit for half a cycle. No chain ends on the first
+launching tree holds the bit for half a cycle. The latch is placed beside the
+element that it feeds, because the path from its output has only the half
+cycle after the falling edge, while the wire ahead of it may borrow into the
+transparent phase. No chain ends on the first
 stage of a synchronizer. The partition's timing views are written without case
 analysis on ``scan_en``, so both its functional and its scan arcs reach the
 top.
@@ -508,17 +511,26 @@ response, the requests, the rate links and scan).
      - 15.6
    * - total
      -
-     - 58.6, or 37 at 63% use
+     - 58.6, or 29.3 at 50% use
 
 Not every track can take a crossing net. The band also carries the wiring of
 its own cells, and the M6 straps and the via stacks of the M5 straps take
 tracks. The share was measured on the global route of the placed top. At 75%
 the router was asked for 17% more than it had at the busiest cut, and at 64%
-for 2% more, so 63% is used. The 993 nets then need 993 / 37 = 27 um, and the
+for 2% more. After scan, the clock trees and repair, 2,044 nets crossed the
+strip's centre against the 2,090 tracks of a 31 um band, so the band is sized
+for half its tracks. The 993 nets then need 993 / 29.3 = 34 um, and the
 ``cache_clk`` trunk (double width on M6) and its repeater rows bring the band
-to 31 um (115 rows). The placement target density of the top is 0.55, because
+to 38 um (141 rows). The placement target density of the top is 0.55, because
 the intake's cells at 0.60 left a few columns of the band's centre short of
 tracks.
+
+The intake skids and the lookup's snapshot of them stand at the band's centre
+below the north pins, and every flop of theirs drives the four buffer
+stagings and the lookup compare. At the band's density the detailed router
+found more nets than tracks over their columns, so their cells keep four
+free sites on each side in placement, and the global route holds back a fifth
+of every layer's tracks.
 
 Outline
 ~~~~~~~
@@ -575,7 +587,7 @@ Pins
 
 North pins keep the cache's order, west to east: ``wbd_``, ``wbf_``, the
 ``lkp_`` request and ``lkp_rsp_``, centred on the strip. These are about 900
-pins, which take about 90 um at two M5 pitches each. Each channel port
+pins at 0.192 um (every fourth M5 track), which take about 173 um. Each channel port
 (``chK_``, about 350 pins), its ``ch_clkK`` and ``ch_rst_nK`` stand on the south
 edge beneath partition K. The APB port, the other clocks, the other resets and
 scan are at the west end, packed from the top at 0.432 um in the order

@@ -5,6 +5,7 @@ source flow/common/hold.tcl
 source flow/wbs_top/clock_tree.tcl
 
 load_stage scan
+pad_band_cells
 source flow/wbs_top/scenes.tcl
 set mode_sdcs [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
 read_modes $mode_sdcs

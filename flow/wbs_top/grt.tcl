@@ -4,6 +4,7 @@ source flow/common/hold.tcl
 source flow/common/timing.tcl
 
 load_stage hold
+pad_band_cells
 source flow/wbs_top/scenes.tcl
 set ::clock_tree_built 1
 set mode_sdcs [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]

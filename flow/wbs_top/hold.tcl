@@ -3,6 +3,7 @@ source flow/common/stage.tcl
 source flow/common/hold.tcl
 
 load_stage cts
+pad_band_cells
 source flow/wbs_top/scenes.tcl
 set ::clock_tree_built 1
 set mode_sdcs [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]

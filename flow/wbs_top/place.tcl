@@ -5,6 +5,7 @@ source flow/common/timing.tcl
 source flow/wbs_top/checks.tcl
 
 load_stage pdn
+pad_band_cells
 source flow/common/kit.tcl
 read_constraints $::env(SDC_FILE)
 source flow/common/rc.tcl

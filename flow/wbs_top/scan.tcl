@@ -4,6 +4,7 @@ source flow/common/checks.tcl
 source flow/common/scan_chains.tcl
 
 load_stage global_place
+pad_band_cells
 source flow/common/kit.tcl
 read_constraints $::env(SDC_FILE)
 source flow/common/rc.tcl
@@ -139,12 +140,13 @@ foreach partition $partitions {
 }
 set removed [prune_dangling]
 
-proc add_lockup {chain index tree near} {
-  global block lockup_master root_net_of previous record
+# A lockup latch stands beside the element that it feeds, because its output
+# has only half a cycle from the falling edge, while the wire ahead of it may
+# borrow into the transparent phase.
+proc add_lockup {chain index tree} {
+  global block lockup_master root_net_of previous record waiting_latch
   set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$index"]
-  lassign $near x y
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
+  set waiting_latch $latch
   [$latch findITerm CLK] connect [dict get $root_net_of $tree]
   [$latch findITerm D] connect $previous
   set previous [odb::dbNet_create $block "scan_lockup_${chain}_${index}_q"]
@@ -152,15 +154,26 @@ proc add_lockup {chain index tree near} {
   lappend record "latch:[$latch getName]"
 }
 
+proc place_waiting_latch {place} {
+  global waiting_latch
+  if {$waiting_latch eq ""} {
+    return
+  }
+  lassign $place x y
+  $waiting_latch setLocation $x $y
+  $waiting_latch setPlacementStatus PLACED
+  set waiting_latch ""
+}
+
 proc add_flops {tree flops} {
-  global block previous record last_place
+  global block previous record
   foreach inst $flops {
+    place_waiting_latch [centre_of $inst]
     set shift_in [$inst findITerm SI]
     $shift_in disconnect
     $shift_in connect $previous
     set previous [net_of $block [$inst findITerm QN] "scan_net_[$inst getId]"]
     lappend record "$tree:[$inst getName]"
-    set last_place [centre_of $inst]
   }
 }
 
@@ -177,7 +190,7 @@ proc pin_place {iterm} {
 # The top's two ch_clkK flops of each channel's reset synchronizer lead the
 # partition segment of chain K, on the same tree. The scan inputs are timed
 # on cache_clk, so a chain that enters a partition first still passes a
-# cache_clk lockup latch beside its pin.
+# cache_clk lockup latch on its way.
 set partition_x {}
 foreach partition $partitions {
   lappend partition_x [lindex [centre_of $partition] 0]
@@ -196,8 +209,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set record {}
   set index 0
-  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  set last_place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set waiting_latch ""
 
   set slice [lindex [dict get $groups cache_clk] $chain]
   set slice_x 0
@@ -217,11 +229,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     regexp {(\d+)$} [$partition getName] -> channel
     if {$position == $slot} {
       if {$position > 0} {
-        add_lockup $chain [incr index] cache_clk $last_place
+        add_lockup $chain [incr index] cache_clk
       }
       add_flops cache_clk $slice
     }
-    add_lockup $chain [incr index] cache_clk $last_place
+    add_lockup $chain [incr index] cache_clk
     if {$chain == $channel} {
       set pair {}
       foreach unit [tree_units [dict get $flops_of ch_clk$channel]] {
@@ -229,18 +241,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       add_flops ch_clk$channel $pair
     }
+    place_waiting_latch [pin_place [$partition findITerm "scan_in\[$chain\]"]]
     [$partition findITerm "scan_in\[$chain\]"] connect $previous
     set output [$partition findITerm "scan_out\[$chain\]"]
     set previous [net_of $block $output "scan_partition_${channel}_$chain"]
     lappend record "partition:[$partition getName]"
-    set last_place [pin_place $output]
     incr position
   }
   if {$slot == [llength $partitions]} {
-    add_lockup $chain [incr index] cache_clk $last_place
+    add_lockup $chain [incr index] cache_clk
     add_flops cache_clk $slice
   }
-  add_lockup $chain [incr index] cache_clk $last_place
+  add_lockup $chain [incr index] cache_clk
   add_flops apb_clk [lindex [dict get $groups apb_clk] $chain]
 
   # the output port takes the chain through its port buffer, and the tie behind it goes
@@ -263,6 +275,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input [$last_buffer findITerm A]
   $input disconnect
   $input connect $previous
+  if {$waiting_latch ne ""} {
+    error "scan: [$waiting_latch getName] feeds no element"
+  }
   lappend chains $chain $record
 }
 

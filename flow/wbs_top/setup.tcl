@@ -77,6 +77,18 @@ set clock_layer M6
 # 1 to 2%, so the target is 0.55.
 set place_density 0.55
 
+# The intake skids and the lookup's snapshot of them stand below the north
+# pins, and each of their flops drives the four buffer stagings and the
+# lookup compare. Routed at the band's density, their columns had more nets
+# than tracks, so their cells keep free sites on both sides.
+set padded_cells {u_intake.u_demand_skid.* u_intake.u_flush_skid.* u_lookup.u_skid_snapshot.*}
+set cell_padding 4
+
+proc pad_band_cells {} {
+  global padded_cells cell_padding
+  set_placement_padding -instances [get_cells $padded_cells] -left $cell_padding -right $cell_padding
+}
+
 # Long top nets run in the band on M4 and M6 and drop on M5, so signal wires
 # are estimated on M4 and M5 rather than at the kit's mean of all layers.
 set signal_wire_layers {M4 M5}
@@ -128,5 +140,8 @@ set hold_share_limit 0.10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
-set route_adjustment 0.0
+# Given every track, the global route left the detailed router thousands of
+# violations at the band's centre. Holding back a fifth of each layer left
+# 5,047 against 7,237 on an otherwise equal trial.
+set route_adjustment 0.2
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

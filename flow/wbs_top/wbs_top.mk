@@ -3,6 +3,10 @@ CHANNEL_VIEWS ?= $(TOP_DIR)/abstract
 CHANNEL_LEF ?= $(CHANNEL_VIEW_DIR)/wbs_channel.lef
 CHANNEL_LIB ?= $(CHANNEL_VIEW_DIR)/wbs_channel_SS.lib
 TOP_VIEWS = PARTITION_LEF=$(CHANNEL_LEF) PARTITION_LIB=$(CHANNEL_LIB)
+# The top's stages repeat exactly only at one thread count.
+TOP_THREADS ?= 7
+$(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
+
 TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/wbs_top/setup.tcl
 
 .PHONY: floorplan-top place-top channel-views
