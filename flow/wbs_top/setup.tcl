@@ -31,7 +31,7 @@ set macro_halo 1.08
 # in regions on their own side doubled the demand of the placement-stage
 # global route, so the band is sized for half its tracks instead.
 set band_nets 993
-set band_track_use 0.50
+set band_track_use 0.45
 set band_layers {M2 M4 M6}
 set clock_trunk_height 4.0
 
