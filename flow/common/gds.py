@@ -52,5 +52,8 @@ for index in list(layout.layer_indexes()):
     top.shapes(target).insert(shapes)
     copied += shapes.size()
 
-layout.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {gds_file} with {layout.cells()} cells, {copied} port shapes copied to datatype {drawn}")
