@@ -50,14 +50,22 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/place.odb flow/wbs_top/congestion_map.py
 	  MACRO_LEFS="$(CHANNEL_LEF) $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef)" \
 	  python3 flow/wbs_top/congestion_map.py
 
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/wbs_top/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_init flow/wbs_top/picture.tcl > $(TOP_DIR)/final.picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/final.picture.log; exit 1; }
+
 # the top is drawn finer than the partition, so its pictures are also scaled down
+runs/wbs_top_route.png: $(TOP_DIR)/final.png
+	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
+
 runs/wbs_top_place.png: $(TOP_DIR)/place.png
 	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
 
 runs/wbs_top_congestion.png: $(TOP_DIR)/congestion.png
 	convert $< -resize 1200x -colors 16 -define png:compression-level=9 $@
 
-pictures: runs/wbs_top_congestion.png
+pictures: runs/wbs_top_congestion.png runs/wbs_top_route.png
 
 # back end
 TOP_SHIFT_SDC ?= constraints/wbs_top.shift.sdc

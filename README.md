@@ -11,46 +11,48 @@ processor. It has two levels: the hardened partition `wbs_channel`, placed
 four times, and `wbs_top` with the partitions, sixteen buffer macros and the
 top logic.
 
-![placed top](runs/wbs_top_place.png)
+![routed top](runs/wbs_top_route.png)
 
 **Status: not signed off.** The partition `wbs_channel` passes its whole
-sign-off (SIGNOFF PASS, run r07). The top passes global route with no
-overflow, but detailed routing leaves 4,076 violations under the north pins
-(run r08), so it has no GDS, timing views or whole sign-off yet; every open
-item stands in `signoff/pending`. RTL freeze is not declared.
+sign-off (SIGNOFF PASS, run r09). The top is routed with no violation and has
+a GDS and timing views (run r09); its whole sign-off is recorded in
+`runs/r09_top_route.rst`, and every open item stands in `signoff/pending`.
+RTL freeze is declared on the RTL of commit f27651f: later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Partition figures are from the whole sign-off of `wbs_channel`, which passed
-(run r07, layout and configuration of commit f27651f). Top figures are from its
-placement (run r05, commit 48a3274) and its global route (run r08, commit
-e199794): the top is not yet routed clean. Figures that
-rest on the SRAMs' typical-only timing model are estimates.
+Partition figures are from its whole sign-off, which passed (run r09, layout
+of commit 50ac200, the same figures as run r07). Top figures are from the
+routed top of run r09 (layout of commit 93f4b14): its global route, the
+project's own checks with extracted parasitics of both levels, and its whole
+sign-off. Figures that rest on the SRAMs' typical-only timing model are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r07 |
-| partition hold, SS / TT / FF, both modes | >= 0 | +38 / +19 / +9 ps functional, +38 / +22 / +9 ps shift | r06 |
-| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r07 |
-| partition skew per domain | <= 80 ps | 15 ps `cache_clk`, 5 ps `ch_clk` (SS) | r07 |
-| partition insertion delay | <= 350 ps (design target 200) | 177 ps `cache_clk`, 138 ps `ch_clk` (SS, worst sink) | r07 |
-| partition starting utilization | 58% | 58.0% (62.5% routed) | r02, r06 |
-| partition static IR drop | <= 0.5% | passes the sign-off's check | r07 |
-| SLVT share | <= 28% of cells | 0.2% partition (routed), 5.1% top (placed) | r07, r05 |
-| plain channels between partitions | <= 12 um | 11.88 um | r05 |
-| top setup at placement, SS | within 5% of the period | +104.2 ps `cache_clk`, +384.7 ps `ch_clk` | r05 |
-| top global route | no overflow | 0 at placement and after scan, trees and repair | r05, r08 |
-| top setup at global route, SS | WNS >= 0 | -199.0 ps (not met) | r08 |
-| top hold at global route, SS / TT / FF | >= 0 | +29.7 / +17.7 / +10.7 ps functional, +29.7 / +17.7 / +4.0 ps shift | r08 |
-| top `cache_clk` insertion to the partition pins | <= 330 ps | 360.5 to 361.8 ps (not met) | r08 |
-| top insertion to every sink | <= 595 ps | registers 523.6 to 587.1 ps, SRAM read clocks 572.5 to 606.7 ps (not met) | r08 |
-| top detailed route | no violations | 4,076 violations (not met) | r08 |
-| top skew, hold buffers (10%), IR drop (2.5%) | as listed | not measured on a routed top | |
-| outline | 6:1 strip | 604.6 x 116.4 um, 5.20:1 (listed in `signoff/pending`) | r08 |
+| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r09 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off); +41 / +21 / +10 ps functional at global route | r09 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r09 |
+| partition skew per domain | <= 80 ps | 15 ps `cache_clk`, 5 ps `ch_clk` (SS) | r09 |
+| partition insertion delay | <= 350 ps (design target 200) | 177 ps `cache_clk`, 138 ps `ch_clk` (SS, worst sink) | r09 |
+| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r09 |
+| partition static IR drop | <= 0.5% | passes the sign-off's check | r09 |
+| SLVT share | <= 28% of cells | 0.2% partition, 6.4% top (routed) | r09 |
+| plain channels between partitions | <= 12 um | 11.88 um | r09 |
+| top setup, flat across both levels, SS | WNS >= 0 | -6.1 ps on one `cache_clk` end (not met, estimate) | r09 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +23.2 / +14.6 / +1.4 ps (estimate) | r09 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | -39.0 / -34.5 / -41.1 ps on D pins of the partitions' link registers (not met) | r09 |
+| top global route | no overflow | none | r09 |
+| top detailed route | no violations | none, no antenna violation | r09 |
+| top hold buffers and delay cells | < 10% of cell area | 3.41% at each corner | r09 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 100.3 ps at SS (not met), 66.6 at TT, 48.7 at FF | r09 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 650.8 ps at SS (not met); partition pins 399.4 to 412.0 ps against the plan's 330 | r09 |
+| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r09 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,615 top (synthesized) | r07, r05 |
+| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,706 top (synthesized) | r09 |
 
 ## Documents
 
@@ -76,6 +78,11 @@ both levels.
 | `make place-channel`, `make place-top` | floorplan, power grid, scan flop swap and placement |
 | `make equivalence-channel` | placed partition netlist against the RTL |
 | `make early-channel`, `make early-top` | early sign-off of the constraints and taps |
+| `make backend-channel` | partition scan, clock trees, hold repair, routing, GDS, timing views per corner, and its own checks |
+| `make backend-top` | the same for the top, on the partition's views |
+| `make checks-top` | own checks across both levels: flat timing, clock report, utilization and channels, SLVT share, hold-buffer share, scan shift |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks; fails if any step fails |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and constraints of both levels, in `build/handoff` |
 | `make pictures` | the small layout pictures of `runs/` |
 
 Outputs go to `build/`, which may be a link to a cache folder.
