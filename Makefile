@@ -110,9 +110,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels pass and every own check passes"
 
-# hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist and constraints
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, constraints and the hold-buffer share
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: backend-channel backend-top
+handoff: gds-channel views-channel gds-top views-top hold-share-channel hold-share-top
 	@rm -rf $(HANDOFF_DIR)
 	@for level in wbs_channel wbs_top; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
@@ -126,4 +126,6 @@ handoff: backend-channel backend-top
 	  mv $(HANDOFF_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  mv $(HANDOFF_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	done
+	@cp $(CHANNEL_DIR)/hold_share.rpt $(HANDOFF_DIR)/wbs_channel/
+	@cp $(TOP_DIR)/checks/hold_share.rpt $(HANDOFF_DIR)/wbs_top/
 	@ls $(HANDOFF_DIR)/*

@@ -80,7 +80,10 @@ Design specification and the Interface specification.
      - medium
      - Each ``ch_clk`` mux stands in the south band beside its own pin, and
        ``scan_clk`` is routed to it.
-     - placed top, floorplan check, and clock insertion per domain
+     - placed top: the floorplan script fixes each mux beside its pin (run
+       r09); ``cache_clk`` insertion by sink group at the tree stage and
+       through the hierarchy after routing (run r09); the top's ``ch_clk``
+       insertion is not yet reported
    * - R8
      - An 18 um north band has about 792 east-west tracks on M2, M4 and M6
        against about 960 nets at the cut above ``u_channel1``, which would
@@ -88,8 +91,9 @@ Design specification and the Interface specification.
      - high
      - The band height comes from a track count (22 um for the nets, 26 um
        with the clock trunk), and the outline became about 530 by 88 um.
-     - top global route, with zero overflow before the partition is signed
-       off
+     - top global route with no overflow (runs r08 and r09), congestion map
+       of the placed top in ``runs/``; detailed routing needed a 41.9 um band
+       (run r09)
    * - R9
      - The ``cache_clk`` insertion split left 35 ps of margin, and at the
        platform's default clock-wire estimate the top alone would take about
@@ -101,7 +105,9 @@ Design specification and the Interface specification.
        tree, ``BUFx12`` trunk on M6 with a double-width rule and clock wires
        estimated on that layer, port registers of each interface within 5% of
        the period of their mean.
-     - partition clock-tree run, and the top clock-tree run
+     - partition clock-tree run; top clock-tree run with insertion to every
+       sink (runs r08 and r09), 650.8 ps at SS after routing, over the limit
+       and open
    * - S1
      - A flush copy of a line waits for credit while a newer demand copy of
        the same line is accepted, and demand priority sends the newer copy

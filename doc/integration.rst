@@ -170,7 +170,7 @@ Hand-off views
 --------------
 
 The partition and the top are both delivered with the following views, built
-by make from a clean checkout:
+by ``make handoff`` from a clean checkout into ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,9 @@ by make from a clean checkout:
      - one file per mode, ``func`` and ``shift``
 
 The share of hold buffers and delay cells at each level and corner comes
-with the views.
+with the views (``hold_share.rpt``). The constraint files take the mean clock
+arrival at each interface's port registers from the sign-off command's SDC
+helper (``/opt/signoff/sdc.tcl``), which must be present where they are read.
 
 Power
 -----
