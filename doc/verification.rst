@@ -467,10 +467,11 @@ All twelve runs pass in Verilator and in the four-state simulator on the RTL
 with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
 
-The figures below come from the sign-off coverage and mutant checks on
-commit 7960cb2, run on both configurations with the full bench. Lines and
-branches count every module once. The partition's figures are those of
-``u_channel0`` in the top-level bench.
+The figures below come from the sign-off coverage and mutant checks, run on
+both configurations with the full bench: the top's on commit 7960cb2, the
+partition's in its whole sign-off of run r09, with the extended ``credits``
+run. Lines and branches count every module once. The partition's figures are
+those of ``u_channel0`` in the top-level bench.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +495,7 @@ branches count every module once. The partition's figures are those of
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught, 1 proved equivalent, 2 set aside
-     - 17 of 20 caught
+     - 18 of 20 caught
      - 14 of 20
 
 The one uncovered branch is a status read that finds the previous snapshot

@@ -115,3 +115,32 @@ each partition's view places both clock ports at one arrival.
 
 The extracted ``cache_clk`` insertion is about 60 ps over the tree stage's
 estimate at every sink, and reaches 650.8 ps at SS.
+
+Whole sign-off of the top
+-------------------------
+
+``signoff run signoff/wbs_top.toml -j 4`` on the layout of commit 93f4b14,
+after the partition's own run had passed on the same GDS:
+
+::
+
+  FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 149 pins over; worst _38407_/A1 1.643 ns (at most 0.32)
+        fail port_buffers: 6 ports meet logic with no buffer or pad between: apb_clk, cache_clk, ch_clk0, ...
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 26 of 69679 loaded nets have no or partial parasitics (unrouted or open?): cache_clk_centre, ...
+  FAIL  slack        32 of 36 items passed
+        fail setup/func/SS: -0.009482 ns, wbf_addr[4] to u_intake.u_flush_skid.g_slot[1].channel_q[0]$_DFF_P_/D
+        fail hold/shift/SS: -0.11571 ns, u_control.u_rate_ctrl.snapshot_value[17]$_DFFE_PP_/QN to
+             u_control.u_regfile.apb_prdata[17]$_SDFF_PP0_/D; 219 of 31355 endpoints miss
+
+The slew misses sit on two nets that the flow never repaired: the inverted
+``scan_mode`` that selects every clock multiplexer along the strip, driven
+by one INVx1, and the root of the ``scan_en`` tree, whose first-level
+buffers span the strip. The 26 nets without parasitics are the trunk, H-tree
+and ``scan_clk`` nets, each named like the buffer that drives it. The other
+clock nets, whose names differ from their drivers', have parasitics, so the
+shared name is the likely cause. The trunk delays in the shift
+hold path are therefore those of bare pins, and the shift hold figure is not
+yet a measure of the layout. The clock ports meet their multiplexers with no
+buffer, because the port buffering leaves clock inputs out.
