@@ -310,7 +310,7 @@ proc macro_clock_driver {master name pins leaves} {
     incr y $pin_y
   }
   set driver [clock_cell $master $name [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   [$driver findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net

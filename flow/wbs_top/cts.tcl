@@ -101,7 +101,7 @@ foreach iterm $partition_pins {
 set arms {}
 foreach pair {0 1} {
   set arm [clock_cell $trunk_master cache_clk_pair$pair $pair_x($pair) $trunk_y]
-  set net [odb::dbNet_create $block cache_clk_pair$pair]
+  set net [odb::dbNet_create $block cache_clk_pair${pair}_out]
   [$arm findITerm Y] connect $net
   foreach channel [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     [$leaf_of($channel) findITerm A] connect $net
@@ -110,7 +110,7 @@ foreach pair {0 1} {
   lappend trunk_nets $net
 }
 set centre [clock_cell $trunk_master cache_clk_centre $centre_x $trunk_y]
-set centre_net [odb::dbNet_create $block cache_clk_centre]
+set centre_net [odb::dbNet_create $block cache_clk_centre_out]
 [$centre findITerm Y] connect $centre_net
 foreach arm $arms {
   [$arm findITerm A] connect $centre_net
@@ -126,7 +126,7 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
   set x [expr {$mux_x + $span * $step / $steps}]
   set y [expr {$step == 0 ? $mux_y : $trunk_y}]
   set repeater [clock_cell $trunk_master cache_clk_trunk$step $x $y]
-  set net [odb::dbNet_create $block cache_clk_trunk$step]
+  set net [odb::dbNet_create $block cache_clk_trunk${step}_out]
   [$repeater findITerm Y] connect $net
   [$downstream findITerm A] connect $net
   lappend trunk_nets $net
@@ -151,7 +151,7 @@ foreach channel {0 1 2 3} {
   dict set taps $channel $net
   set gate_tap [clock_cell $trunk_master cache_clk_gates$channel $x [expr {$trunk_y + 2 * $row_height}]]
   [$gate_tap findITerm A] connect $arm_net
-  set net [odb::dbNet_create $block cache_clk_gates$channel]
+  set net [odb::dbNet_create $block cache_clk_gates${channel}_out]
   [$gate_tap findITerm Y] connect $net
   dict set gate_taps $channel $net
 }
@@ -196,7 +196,7 @@ foreach iterm $scan_loads {
 lassign [iterm_centre [lindex [[$block findBTerm scan_clk] getBPins] 0]] scan_x scan_y
 set feed [clock_cell $trunk_master scan_clk_feed [expr {$scan_x + 2 * $row_height}] $scan_y]
 [$feed findITerm A] connect $scan_net
-set feed_net [odb::dbNet_create $block scan_clk_feed]
+set feed_net [odb::dbNet_create $block scan_clk_feed_out]
 [$feed findITerm Y] connect $feed_net
 lappend trunk_nets $feed_net
 set cache_mux [[output_of_net $root] getInst]
@@ -217,7 +217,7 @@ dict for {mux pins} $muxes {
   } else {
     set branch [clock_cell $trunk_master scan_clk_branch_west $x [expr {$y - $row_height}]]
     [$branch findITerm A] connect $feed_net
-    set net [odb::dbNet_create $block scan_clk_branch_west]
+    set net [odb::dbNet_create $block scan_clk_branch_west_out]
     [$branch findITerm Y] connect $net
     foreach iterm $pins {
       $iterm connect $net
@@ -232,12 +232,12 @@ foreach x [lsort -integer [dict keys $south]] {
   lassign [inst_centre $mux] mux_x mux_y
   set repeater [clock_cell $trunk_master scan_clk_south$index $mux_x [expr {$mux_y + $row_height}]]
   [$repeater findITerm A] connect $upstream
-  set upstream [odb::dbNet_create $block scan_clk_south$index]
+  set upstream [odb::dbNet_create $block scan_clk_south${index}_out]
   [$repeater findITerm Y] connect $upstream
   lappend trunk_nets $upstream
   set branch [clock_cell $trunk_master scan_clk_branch$index $mux_x [expr {$mux_y + 2 * $row_height}]]
   [$branch findITerm A] connect $upstream
-  set net [odb::dbNet_create $block scan_clk_branch$index]
+  set net [odb::dbNet_create $block scan_clk_branch${index}_out]
   [$branch findITerm Y] connect $net
   foreach iterm [dict get $muxes $mux] {
     $iterm connect $net
@@ -279,6 +279,25 @@ foreach inst [$block getInsts] {
 }
 foreach port {apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
   lappend clock_nets [[clock_mux_output $port] getName]
+}
+
+# Each functional clock port reaches its multiplexer through a buffer beside
+# the pin, as scan_clk does, so that no port meets logic directly.
+foreach port {cache_clk apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
+  set port_net [[$block findBTerm $port] getNet]
+  unset_dont_touch [get_nets [$port_net getName]]
+  set loads [lmap iterm [$port_net getITerms] {set iterm}]
+  lassign [iterm_centre [lindex [[$block findBTerm $port] getBPins] 0]] x y
+  set feed [clock_cell $trunk_master ${port}_feed $x $y]
+  set net [odb::dbNet_create $block ${port}_feed_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$feed findITerm A] connect $port_net
+  [$feed findITerm Y] connect $net
+  set_dont_touch [get_cells ${port}_feed]
+  set_dont_touch [get_nets [list [$port_net getName] ${port}_feed_out]]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -15,10 +15,15 @@ top logic.
 
 **Status: not signed off.** The partition `wbs_channel` passes its whole
 sign-off (SIGNOFF PASS, run r09). The top is routed with no violation and has
-a GDS and timing views (run r09); its whole sign-off is recorded in
-`runs/r09_top_route.rst`, and every open item stands in `signoff/pending`.
-RTL freeze is declared on the RTL of commit f27651f: later RTL changes need a
-reason from a report, a review or a failing test.
+a GDS and timing views (run r09), but its whole sign-off fails on slew, on
+unbuffered clock ports, on 26 clock nets without parasitics and on a few
+timing ends (`runs/r09_top_route.rst`). Every open item stands in
+`signoff/pending`. `make signoff` has not yet been run end to end from a clean
+checkout; its steps were run one by one on the same build.
+
+**RTL freeze** is declared on the RTL of commit f27651f, which every level of
+run r09 was built from. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and measured results
 
@@ -40,8 +45,10 @@ estimates.
 | partition static IR drop | <= 0.5% | passes the sign-off's check | r09 |
 | SLVT share | <= 28% of cells | 0.2% partition, 6.4% top (routed) | r09 |
 | plain channels between partitions | <= 12 um | 11.88 um | r09 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | -9.5 ps at SS on one end (not met, estimate) | r09 |
+| top hold, shift, SS / TT / FF (sign-off) | >= 0 | -115.7 / -83.7 / -67.1 ps (not met; 26 clock nets had no parasitics) | r09 |
 | top setup, flat across both levels, SS | WNS >= 0 | -6.1 ps on one `cache_clk` end (not met, estimate) | r09 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +23.2 / +14.6 / +1.4 ps (estimate) | r09 |
+| top hold, functional, SS / TT / FF | >= 0 | met at every corner (sign-off); flat +23.2 / +14.6 / +1.4 ps (estimate) | r09 |
 | top hold, flat, shift, SS / TT / FF | >= 0 | -39.0 / -34.5 / -41.1 ps on D pins of the partitions' link registers (not met) | r09 |
 | top global route | no overflow | none | r09 |
 | top detailed route | no violations | none, no antenna violation | r09 |
