@@ -1,5 +1,7 @@
 GATESIM_THREADS ?= 4
 GATESIM_TIMEOUT ?= 900
+# the top's sixteen chains of about 3,000 flops took 47 minutes at 4 threads
+GATESIM_TOP_TIMEOUT ?= 5400
 
 .PHONY: scan-shift-channel
 
@@ -13,7 +15,7 @@ scan-shift-channel: $(CHANNEL_DIR)/scan_sim/cells.v tb/wbs_channel_scan_tb.sv
 	  -I $(CHANNEL_DIR)/scan_sim --top wbs_channel_scan_tb --threads $(GATESIM_THREADS) \
 	  --cache $(CHANNEL_DIR)/scan_sim/cache +chains=$(CHANNEL_DIR)/scan_chains.txt \
 	  > $(CHANNEL_DIR)/scan_sim/shift.log 2>&1 \
-	  && tail -n 1 $(CHANNEL_DIR)/scan_sim/shift.log | grep -qx 'BENCH PASS' \
+	  && grep -qx 'BENCH PASS' $(CHANNEL_DIR)/scan_sim/shift.log && ! grep -q 'BENCH FAIL' $(CHANNEL_DIR)/scan_sim/shift.log \
 	  || { grep -m 10 -i -e 'error' $(CHANNEL_DIR)/scan_sim/shift.log; tail -n 2 $(CHANNEL_DIR)/scan_sim/shift.log; exit 1; }
 	@grep '^scan shift' $(CHANNEL_DIR)/scan_sim/shift.log
 
@@ -29,12 +31,12 @@ $(TOP_DIR)/scan_sim/cells.v: $(TOP_DIR)/scan_sim/netlists.v scripts/scan_models.
 
 scan-shift-top: $(TOP_DIR)/scan_sim/cells.v tb/wbs_top_scan_tb.sv
 	@echo "scan shift simulation of the routed top"
-	@timeout $(GATESIM_TIMEOUT) poppy sim $(TOP_DIR)/scan_sim/cells.v $(TOP_DIR)/scan_sim/netlists.v \
+	@timeout $(GATESIM_TOP_TIMEOUT) poppy sim $(TOP_DIR)/scan_sim/cells.v $(TOP_DIR)/scan_sim/netlists.v \
 	  sim/fakeregfile_128x64.sv tb/wbs_top_scan_tb.sv \
 	  -I $(TOP_DIR)/scan_sim --top wbs_top_scan_tb --threads $(GATESIM_THREADS) \
 	  --cache $(TOP_DIR)/scan_sim/cache +chains=$(TOP_DIR)/scan_chains.txt \
 	  +partition_chains=$(CHANNEL_DIR)/scan_chains.txt \
 	  > $(TOP_DIR)/scan_sim/shift.log 2>&1 \
-	  && tail -n 1 $(TOP_DIR)/scan_sim/shift.log | grep -qx 'BENCH PASS' \
+	  && grep -qx 'BENCH PASS' $(TOP_DIR)/scan_sim/shift.log && ! grep -q 'BENCH FAIL' $(TOP_DIR)/scan_sim/shift.log \
 	  || { grep -m 10 -i -e 'error' $(TOP_DIR)/scan_sim/shift.log; tail -n 2 $(TOP_DIR)/scan_sim/shift.log; exit 1; }
 	@grep '^scan shift' $(TOP_DIR)/scan_sim/shift.log
