@@ -699,6 +699,10 @@ partition's own parasitics. The results below are not sign-off figures.
 The failing max_delay paths are the scan links from ``scan_in`` into the
 ``ch_clk`` segments of the partitions, which are already listed as open.
 
-Not run: the scan shift simulation of the top (no routed top), the clock
-reports at TT and FF, and the floorplan and SLVT reports of the top's final
-layout.
+On the routed top of run r09 every own check ran (``make checks-top``). The
+scan shift simulation passed all 16 chains, longest 2,996 flops, with no
+error. The clock report at TT and FF, the floorplan and SLVT reports and the
+hold-buffer share passed; flat timing and the clock report at SS missed, and
+their figures stand in ``signoff/pending``. The scan shift simulation of the
+top has not been seen to fail on a damaged netlist, because one run takes
+about 47 minutes.

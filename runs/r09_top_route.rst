@@ -120,9 +120,19 @@ Whole sign-off of the top
 -------------------------
 
 ``signoff run signoff/wbs_top.toml -j 4`` on the layout of commit 93f4b14,
-after the partition's own run had passed on the same GDS:
+after the partition's own run had passed on the same GDS. It passed lock,
+size, design, placement, grid, coverage, lvs, bench, macros, routing and
+corners, and failed or could not judge the rest:
 
 ::
+
+  ERROR rtl, structure, crossings, equiv, power, ir   yosys: Cannot add cell `\cache_clk_centre'
+        because a signal with the same name was already created
+  ERROR gatesim      12 of 13 items passed (the final netlist's build, same error)
+  FAIL  drc          3 of 4 items passed
+        fail rule/V1.S.3: 140 of 'Min. corner-to-corner spacing between two V1 instances'
+  ERROR sdc, exceptions, constrained, clocks
+        error run: openroad had not finished after 60 minutes
 
   FAIL  electrical   6 of 13 items passed
         fail slew/func/SS: 149 pins over; worst _38407_/A1 1.643 ns (at most 0.32)
@@ -144,3 +154,23 @@ shared name is the likely cause. The trunk delays in the shift
 hold path are therefore those of bare pins, and the shift hold figure is not
 yet a measure of the layout. The clock ports meet their multiplexers with no
 buffer, because the port buffering leaves clock inputs out.
+
+The same shared names stopped every check that reads the routed netlist. The
+constraint audit ran out of time, and the clock multiplexers, whose select
+inputs stand ahead of the clocks' reference pins, are the first suspect.
+
+A trial on the same layout renamed the 28 nets and put a buffer between each
+functional clock port and its multiplexer (commit 56ba2dd). There the
+sign-off's parasitics passed at every corner and port_buffers passed, while
+the slew misses stayed (144 pins at SS, worst 1.733 ns), and the router left
+58 violations, so that layout was not carried on.
+
+The scan shift simulation of the routed top passed all 16 chains (longest
+2,996 flops, 1,111 bits compared, no error) in 47 minutes at 4 threads,
+after a first run was stopped at its 15-minute limit. Its check then failed
+on the simulator's closing warning line, which now no longer hides the
+result. It has not been seen to fail on a damaged top netlist.
+
+Not run: ``make signoff`` end to end from a clean checkout (its steps were
+run one by one), the hand-off target, and the top's timing views against the
+flat figures.

@@ -18,8 +18,11 @@ r06   wbs_channel GDS                 +82        0            +9 (FF)       0   
 r07   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r08   wbs_top     detailed route      -199.0     n/a          +4.0          0          4,076     n/a
 r09   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
-r09   wbs_top     GDS, views          -6.1 flat  -6.1 flat    +23.2 flat    0          0         11,028
+r09   wbs_top     sign-off, fails     -9.5       -9.5         +23.2 flat    0          0 / 140   11,028
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
 sign-off command with ``--record``.
+
+In the DRC column of r09, the first figure is the router's count and the
+second the sign-off deck's.
