@@ -15,9 +15,12 @@ top logic.
 
 **Status: not signed off.** The partition `wbs_channel` passes its whole
 sign-off (SIGNOFF PASS, run r09). The top is routed with no violation and has
-a GDS and timing views (run r09), but its whole sign-off fails on slew, on
-unbuffered clock ports, on 26 clock nets without parasitics and on a few
-timing ends (`runs/r09_top_route.rst`). Every open item stands in
+a GDS and timing views (run r09), but its whole sign-off fails: clock nets
+named like their buffers kept the netlist from being read by seven checks,
+and slew, unbuffered clock ports, one V1 spacing rule, a few timing ends and
+an unfinished constraint audit remain (`runs/r09_top_route.rst`). The scripts
+now name those nets apart and buffer the clock ports (commit 56ba2dd), which
+was tried but not yet routed clean. Every open item stands in
 `signoff/pending`. `make signoff` has not yet been run end to end from a clean
 checkout; its steps were run one by one on the same build.
 
