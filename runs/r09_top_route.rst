@@ -121,10 +121,15 @@ Whole sign-off of the top
 
 ``signoff run signoff/wbs_top.toml -j 4`` on the layout of commit 93f4b14,
 after the partition's own run had passed on the same GDS. It passed lock,
-size, design, placement, grid, coverage, lvs, bench, macros, routing and
-corners, and failed or could not judge the rest:
+size, design, placement, grid, coverage, lvs, bench, macros, routing,
+corners, mutants (the three listed survivors), levels and goals, and failed
+or could not judge the rest:
 
 ::
+
+  SIGNOFF FAIL wbs_top (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, power, ir, drc, parasitics, slack, clocks, electrical, sdc, constrained,
+  exceptions, record
 
   ERROR rtl, structure, crossings, equiv, power, ir   yosys: Cannot add cell `\cache_clk_centre'
         because a signal with the same name was already created
