@@ -194,7 +194,7 @@ by ``make handoff`` from a clean checkout into ``build/handoff``:
 The share of hold buffers and delay cells at each level and corner comes
 with the views (``hold_share.rpt``). The constraint files take the mean clock
 arrival at each interface's port registers from the sign-off command's SDC
-helper (``/opt/signoff/sdc.tcl``), which must be present where they are read.
+procedures (``/opt/signoff/sdc.tcl``), which must be present where they are read.
 
 Power
 -----
