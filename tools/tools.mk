@@ -1,5 +1,7 @@
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
+# the layout tool's own options on the flow's portable commands
+LAYOUT_HOOKS := tools/layout.tcl
 EQUIVALENCE_TOOL := eqcheck
 
 empty :=
@@ -30,7 +32,7 @@ endef
 define layout
 	@mkdir -p $(2)
 	@echo "layout: $(1)"
-	@env LAYOUT_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	@env LAYOUT_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
 	  timeout $(LAYOUT_TIMEOUT) $(LAYOUT_TOOL) -exit $(1) > $(3) 2>&1 \
 	  || { tail -n 30 $(3); exit 1; }
 endef
