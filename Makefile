@@ -47,7 +47,8 @@ $(TOP_DIR)/synth/wbs_top.v: $(TOP_DIR)/synth.hash
 	$(call synthesize,wbs_top,$(TOP_SDC),$(@D),wbs_channel,$(TOP_MACRO_LIBS))
 
 # partition layout
-CHANNEL_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/wbs_channel/setup.tcl
+CHANNEL_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/tool.tcl $(LAYOUT_HOOKS) \
+  flow/wbs_channel/setup.tcl
 
 $(CHANNEL_DIR)/floorplan.hash: $(CHANNEL_DIR)/synth/wbs_channel.v $(CHANNEL_FLOW) \
   flow/common/scan.tcl flow/wbs_channel/floorplan.tcl

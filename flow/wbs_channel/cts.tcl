@@ -2,6 +2,7 @@ source flow/wbs_channel/setup.tcl
 source flow/common/stage.tcl
 source flow/common/timing.tcl
 source flow/common/hold.tcl
+source flow/common/tool.tcl
 
 load_stage scan
 source flow/common/scenes.tcl
@@ -14,8 +15,8 @@ set_thread_count $::env(THREADS)
 
 # trees of cache_clk and ch_clk
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+build_clock_trees [dict create max_skew $clock_max_skew sink_slew $clock_sink_slew] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
@@ -25,7 +26,7 @@ report_clock_latency
 
 # the setup repair also mends hold that its own moves break, so its hold cells go on record too
 set before [instance_names]
-repair_timing -setup -skip_buffer_removal
+repair_setup_paths all
 detailed_placement
 check_placement -verbose
 write_hold_record $::env(LAYOUT_DIR)/cts.cells "" $before cts

@@ -2,6 +2,7 @@ source flow/wbs_channel/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
 source flow/common/timing.tcl
+source flow/common/tool.tcl
 
 load_stage hold
 source flow/common/scenes.tcl
@@ -24,8 +25,8 @@ report_hold_groups $::env(LAYOUT_DIR)/grt.groups.rpt $hold_margin
 # repair on routed estimates
 global_route -start_incremental
 set before [instance_names]
-repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_setup_paths all
+repair_hold_paths $hold_margin
 detailed_placement
 global_route -end_incremental
 write_hold_record $::env(LAYOUT_DIR)/grt.cells $::env(LAYOUT_DIR)/hold.cells $before grt

@@ -1,6 +1,7 @@
 source flow/wbs_channel/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
+source flow/common/tool.tcl
 
 load_stage cts
 source flow/common/scenes.tcl
@@ -37,7 +38,7 @@ estimate_parasitics -placement
 report_hold_groups $::env(LAYOUT_DIR)/hold.inputs.rpt $hold_margin
 
 # every scene at once, so a buffer bought at one corner is seen at the others
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_paths $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@ source flow/wbs_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/timing.tcl
 source flow/common/hold.tcl
+source flow/common/tool.tcl
 source flow/wbs_top/clock_tree.tcl
 
 load_stage scan
@@ -259,9 +260,9 @@ foreach port {cache_clk apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
 create_ndr -name $trunk_rule -width *2 -spacing *2
 foreach net [concat $trunk_nets $leaf_nets] {
   assign_ndr -ndr $trunk_rule -net [$net getName]
-  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
-set_net_routing -match_length 2.0 [get_nets [lmap net $leaf_nets {$net getName}]]
+hold_net_layers $trunk_layers [lmap net [concat $trunk_nets $leaf_nets] {$net getName}]
+match_net_lengths 2.0 [lmap net $leaf_nets {$net getName}]
 detailed_placement
 set_dont_touch [get_cells {cache_clk_* scan_clk_*}]
 foreach inst [$block getInsts] {
@@ -300,8 +301,8 @@ foreach port {cache_clk apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
   set_dont_touch [get_nets [list [$port_net getName] ${port}_feed_out]]
 }
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -load_ratio $clock_load_ratio -apply_ndr none
+build_clock_trees [dict create max_skew $clock_max_skew sink_slew $clock_sink_slew load_ratio $clock_load_ratio] \
+  -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none
 
 # The trees behind the staging's clock gates, 256 registers each, end last.
 # Every other branch, the partitions' registers by their Liberty among them,
@@ -379,7 +380,7 @@ report_insertion $::env(LAYOUT_DIR)/cts.insertion.rpt $partition_pins $::env(PAR
 set before [instance_names]
 # Only cells of failing paths are changed, and the ch_clk groups, whose
 # only misses are the scan links into the partitions, are left alone.
-repair_timing -setup -skip_buffer_removal -few_cells -within_reach
+repair_setup_paths failing
 detailed_placement
 check_placement -verbose
 write_hold_record $::env(LAYOUT_DIR)/cts.cells "" $before cts

@@ -2,6 +2,7 @@ source flow/wbs_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
 source flow/common/timing.tcl
+source flow/common/tool.tcl
 
 load_stage hold
 pad_band_cells
@@ -28,8 +29,8 @@ global_route -start_incremental
 set before [instance_names]
 # Only cells of failing paths are changed, and the ch_clk groups, whose
 # only misses are the scan links into the partitions, are left alone.
-repair_timing -setup -skip_buffer_removal -few_cells -within_reach
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_setup_paths failing
+repair_hold_paths $hold_margin
 detailed_placement
 global_route -end_incremental
 

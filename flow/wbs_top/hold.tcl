@@ -1,6 +1,7 @@
 source flow/wbs_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
+source flow/common/tool.tcl
 
 load_stage cts
 pad_band_cells
@@ -22,7 +23,7 @@ report_hold_groups $::env(LAYOUT_DIR)/hold.groups.rpt $hold_margin
 # every scene at once, so a buffer bought at one corner is seen at the others
 unset_dont_use [get_lib_cells $hold_cells]
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_paths $hold_margin
 detailed_placement
 check_placement -verbose
 write_hold_record $::env(LAYOUT_DIR)/hold.cells $::env(LAYOUT_DIR)/cts.cells $before hold

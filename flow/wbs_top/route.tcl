@@ -1,6 +1,7 @@
 source flow/wbs_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
+source flow/common/tool.tcl
 
 load_stage grt
 source flow/wbs_top/scenes.tcl
@@ -15,7 +16,7 @@ set_thread_count $::env(THREADS)
 # The router stops on its own when it judges the violations left fixed in
 # place, so it gets a time limit to keep trying new starts while they gain.
 set route_time_limit 2400
-detailed_route -output_drc $::env(LAYOUT_DIR)/route.drc.rpt -droute_time_limit $route_time_limit
+route_details $::env(LAYOUT_DIR)/route.drc.rpt $route_time_limit
 set antennas [check_antennas -report_file $::env(LAYOUT_DIR)/route.antenna.rpt]
 if {$antennas > 0} {
   error "route: $antennas antenna violations"

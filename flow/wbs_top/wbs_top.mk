@@ -7,7 +7,8 @@ TOP_VIEWS = PARTITION_LEF=$(CHANNEL_LEF) PARTITION_LIB=$(CHANNEL_LIB)
 TOP_THREADS ?= 7
 $(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
-TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/wbs_top/setup.tcl
+TOP_FLOW := flow/common/lef.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/tool.tcl $(LAYOUT_HOOKS) \
+  flow/wbs_top/setup.tcl
 
 .PHONY: floorplan-top place-top channel-views
 
