@@ -350,9 +350,18 @@ foreach inst $tree_cells {
 set tree [buffer_tree $enable_net $scan_enable_buffer $scan_enable_fanout scan_enable]
 puts "scan: scan_en drives [llength $enable_pins] pins through [llength $tree] buffers, [llength $tree_cells] cells of the old tree removed"
 
-# long chain links across the strip
+# long chain links across the strip, and the scan_en and scan_mode nets
+# Under case analysis the timer gives the scan ports' nets no parasitics, so
+# repair passed over them and left the inverted scan_mode select running
+# along the strip from one INVx1. The case analysis is lifted for this repair
+# and set again after, with the values of the functional constraints.
+set scan_case {scan_mode 0 scan_en 0}
+unset_case_analysis [get_ports [dict keys $scan_case]]
 estimate_parasitics -placement
 repair_design
+dict for {port value} $scan_case {
+  set_case_analysis $value [get_ports $port]
+}
 detailed_placement
 check_placement -verbose
 check_endpoints
