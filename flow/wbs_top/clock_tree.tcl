@@ -241,22 +241,32 @@ proc branch_arrival {net {scene func_SS} {clock cache_clk} {side mid}} {
 }
 
 # mean scan_clk arrival in shift mode behind a clock mux, a partition's registers by its Liberty
+# The tree builder has put its buffers between the mux and the partition by
+# now, so the partition pins are found through them.
 proc mux_branch_arrival {mux partition_lib {scene shift_SS}} {
-  set net [[output_of $mux] getNet]
+  set pending [list [[output_of $mux] getNet]]
   set arrivals {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne "wbs_channel"} {
-      continue
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $cell]} {
+        lappend pending [[output_of $inst] getNet]
+      } elseif {$cell eq "wbs_channel"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set internal [partition_insertion $partition_lib [[$iterm getMTerm] getName] [get_property $pin slew_max]]
+        lappend arrivals [expr {[clock_arrival $pin scan_clk $scene early] + $internal}]
+      }
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set internal [partition_insertion $partition_lib [[$iterm getMTerm] getName] [get_property $pin slew_max]]
-    lappend arrivals [expr {[clock_arrival $pin scan_clk $scene early] + $internal}]
   }
   if {[llength $arrivals] > 0} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
-  branch_arrival $net $scene scan_clk early
+  branch_arrival [[output_of $mux] getNet] $scene scan_clk early
 }
 
 # Delay buffers after the driver of each early branch, a few rounds, until
