@@ -115,11 +115,35 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
 	$(call layout,flow/wbs_top/grt.tcl,$(@D),$(@D)/grt.log,$(TOP_MODES))
 	@cat $(@D)/grt.scenes.rpt
 
-# detailed route, fill and the final database
-$(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb $(TOP_TIMING) flow/wbs_top/route.tcl
-$(TOP_DIR)/final.def: $(TOP_DIR)/route.hash
+# detailed route and fill
+$(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb $(TOP_TIMING) flow/wbs_top/wiring.tcl flow/wbs_top/route.tcl
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.hash
 	$(call layout,flow/wbs_top/route.tcl,$(@D),$(@D)/route.log,$(TOP_MODES))
 	@grep -h '^route:' $(@D)/route.log
+
+# repair on extracted parasitics, one corner a session, routed again each time
+ECO_STAGES := eco1 eco2 eco3 eco4
+ECO_CORNER_eco1 := SS
+ECO_CORNER_eco2 := TT
+ECO_CORNER_eco3 := FF
+ECO_CORNER_eco4 := SS
+ECO_FROM_eco1 := route
+ECO_FROM_eco2 := eco1
+ECO_FROM_eco3 := eco2
+ECO_FROM_eco4 := eco3
+$(TOP_DIR)/eco1.hash: $(TOP_DIR)/route.odb
+$(TOP_DIR)/eco2.hash: $(TOP_DIR)/eco1.odb
+$(TOP_DIR)/eco3.hash: $(TOP_DIR)/eco2.odb
+$(TOP_DIR)/eco4.hash: $(TOP_DIR)/eco3.odb
+$(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).hash): $(TOP_TIMING) flow/wbs_top/wiring.tcl flow/wbs_top/eco.tcl
+$(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.hash
+	$(call layout,flow/wbs_top/eco.tcl,$(@D),$(@D)/$*.log,STAGE=$* CORNER=$(ECO_CORNER_$*) FROM_STAGE=$(ECO_FROM_$*) $(TOP_MODES))
+	@grep -h -e '^eco:' -e '^route:' $(@D)/$*.log
+	@cat $(@D)/$*.before.rpt $(@D)/$*.scenes.rpt
+
+# final database, netlist and hold record
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco4.odb flow/wbs_top/final.tcl
+	$(call layout,flow/wbs_top/final.tcl,$(@D),$(@D)/final.log,FROM_STAGE=eco4 $(TOP_VIEWS))
 
 # GDS from the kit's cells and the partitions' own GDS; the buffer macros have none
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py

@@ -1,0 +1,97 @@
+source flow/wbs_top/setup.tcl
+source flow/common/stage.tcl
+source flow/common/hold.tcl
+source flow/common/tool.tcl
+source flow/wbs_top/wiring.tcl
+
+# One corner a session, as sign-off times them. With all three loaded, the
+# fast corner took part of the slow corner's delays and showed shift-mode
+# hold met by 10 ps on ends that missed by 40 ps on their own.
+set corner $::env(CORNER)
+set corners [list $corner]
+set stage $::env(STAGE)
+
+load_stage $::env(FROM_STAGE)
+source flow/wbs_top/scenes.tcl
+set ::clock_tree_built 1
+set mode_sdcs [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+read_modes $mode_sdcs
+define_scenes $modes
+source flow/common/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# extracted parasitics, with the constraints read after them, since the
+# port budgets follow the extracted tree
+proc extract_and_time {spef} {
+  global kit mode_sdcs
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_modes $mode_sdcs
+}
+remove_fillers
+extract_and_time $::env(LAYOUT_DIR)/$stage.spef
+report_scenes $::env(LAYOUT_DIR)/$stage.before.rpt
+
+proc placement_of {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set before [instance_names]
+set placed [placement_of]
+
+# Setup is repaired at the slow corner and hold at each corner. This timer
+# read fast-corner hold 12 to 15 ps better than sign-off did on the same
+# layout, so hold aims 20 ps past zero here. The fast corner's hold cells
+# then cost setup on a few intake inputs at the slow corner, so the slow
+# corner comes last once more.
+set eco_setup_margin 10
+set eco_hold_margin 20
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_cells]
+if {$corner eq "SS"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
+repair_hold_paths $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# the wires of every net at a new, moved or resized cell are taken up and routed again
+set touched {}
+dict for {name place} [placement_of] {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $stage at $corner, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+route_with_keepouts $::env(LAYOUT_DIR)/$stage.drc.rpt 2400
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# the result on its own extraction
+extract_and_time $::env(LAYOUT_DIR)/$stage.spef
+report_scenes $::env(LAYOUT_DIR)/$stage.scenes.rpt
+
+write_hold_record $::env(LAYOUT_DIR)/$stage.cells $::env(LAYOUT_DIR)/$::env(FROM_STAGE).cells $before $stage
+save_stage $stage
