@@ -1,5 +1,7 @@
 include = "signoff/wbs_top.limits.toml"
 design = "designs/wbs_top.json"
+# the constraint audit of the whole top took over its hour in run r09
+patience = 2
 
 [files]
 synth = "build/wbs_top/synth/wbs_top.v"
