@@ -414,6 +414,15 @@ need about 3% in a partition and 5% at the top, which leaves about 5% at each
 level for functional hold. The project's own script counts the share at
 each level and corner.
 
+The top's last hold repair runs on the routed layout with extracted
+parasitics, one corner a session: SS, TT, FF and then SS again for setup. With
+the three corners loaded together, the fast corner took part of the slow
+corner's delays and showed shift-mode hold met on ends that missed by 40 ps.
+In shift mode the west trees reach ``scan_clk`` through chains of delay
+buffers, which speed up more at FF than the long ``cache_clk`` trunk wires, so
+the paths from the register file into the rate controller need their hold
+cells at FF.
+
 Scan
 ----
 
@@ -648,6 +657,12 @@ The partition grid has M1 rails and M5 and M6 straps, with its supply pins on
 M6. The top grid adds M7, M8 and M9 straps over the whole strip, and M5
 straps reach the M4 supply pins of the SRAMs. Power enters on M9 at points
 50 um apart along each strap.
+
+The top's rails meet its M5 straps through V1 arrays whose M2 ends 2 nm past
+the outer cuts. The kit's rules then keep any other V1 without an M2 end-cap
+30 nm away corner to corner (V1.S.3), which the router's LEF does not hold.
+The top's detailed routing therefore runs with V1 blockages 30 nm wider than
+each array, which are taken out again before the database is written.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition takes 0.5% from its M6 pins to its cells, and
