@@ -430,7 +430,11 @@ The design has full scan with SDFH flip-flops and ``ICGx1`` clock gates whose
 test enable is ``scan_en``. Both levels have the ports ``scan_mode``,
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The top has 16 chains,
 and each passes through a segment of every partition. In the RTL
-``scan_out`` is 0, and the chains are stitched in the layout.
+``scan_out`` is 0, the partitions' ``scan_in`` is tied to 0, and the chains
+are stitched in the layout. At the top, each partition's ``scan_in`` is
+driven through an AND gate with ``scan_en``, so that it stays at 0 in
+functional operation, as in the RTL, and the chain's data does not toggle
+the partition's scan inputs.
 
 In shift mode every domain runs on ``scan_clk``, but the trees of the top and
 the partitions keep their different insertion delays. A chain segment stays on
