@@ -16,6 +16,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -154,6 +155,22 @@ proc add_lockup {chain index tree} {
   lappend record "latch:[$latch getName]"
 }
 
+# A partition's scan input is held at 0 while scan_en is low, as the RTL ties
+# it, so that the chain's data does not toggle the partition in functional
+# operation and the partition sees the same inputs as in the RTL.
+proc gate_partition_input {chain channel scan_pin} {
+  global block gate_master previous scan_enable
+  set gate [odb::dbInst_create $block $gate_master "scan_gate_${channel}_$chain"]
+  set gated [odb::dbNet_create $block "scan_gate_${channel}_${chain}_out"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+  [$gate findITerm Y] connect $gated
+  $scan_pin connect $gated
+  lassign [pin_place $scan_pin] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 proc place_waiting_latch {place} {
   global waiting_latch
   if {$waiting_latch eq ""} {
@@ -241,8 +258,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       add_flops ch_clk$channel $pair
     }
-    place_waiting_latch [pin_place [$partition findITerm "scan_in\[$chain\]"]]
-    [$partition findITerm "scan_in\[$chain\]"] connect $previous
+    set scan_pin [$partition findITerm "scan_in\[$chain\]"]
+    place_waiting_latch [pin_place $scan_pin]
+    gate_partition_input $chain $channel $scan_pin
     set output [$partition findITerm "scan_out\[$chain\]"]
     set previous [net_of $block $output "scan_partition_${channel}_$chain"]
     lappend record "partition:[$partition getName]"
