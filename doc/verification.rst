@@ -643,6 +643,12 @@ exits with an error, which the Makefile treats as a failure.
      - every chain shifts a random stream from ``scan_in`` to ``scan_out``
      - routed partition netlist with one scan input tied to 0
      - ``chain 6 cycle 532: scan_out 1, expected 0`` and ``BENCH FAIL``
+   * - scan shift of the top
+     - the same through the 16 chains of the routed top and its partitions
+     - chain record with chain 0 one flop short (its last top flop ahead of
+       the lockup latch taken out, and its count 885 made 884)
+     - ``chain 0 cycle 2992: scan_out 1, expected 0``, ``42 errors`` and
+       ``BENCH FAIL`` (7 minutes at 4 threads, r10 layout)
    * - ``tb/wbs_reset_xcheck_tb.sv`` (``make xcheck``)
      - no control output of the top unknown once the resets have acted
      - RTL with the reset taken off the ``ch_first`` register of the link,
@@ -703,6 +709,11 @@ On the routed top of run r09 every own check ran (``make checks-top``). The
 scan shift simulation passed all 16 chains, longest 2,996 flops, with no
 error. The clock report at TT and FF, the floorplan and SLVT reports and the
 hold-buffer share passed; flat timing and the clock report at SS missed, and
-their figures stand in ``signoff/pending``. The scan shift simulation of the
-top has not been seen to fail on a damaged netlist, because one run takes
-about 47 minutes.
+their figures stand in ``signoff/pending``.
+
+The scan shift testbench of the top reads only the flop count in each
+chain's header line, not the element lines, and compares the last
+(longest chain - chain length + 64) bits of each chain (68 on chain 0). A
+record with two neighbouring flops swapped, or one element line dropped with
+the count kept, would therefore pass. This weakness was found by reading the
+testbench and has not been run.

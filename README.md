@@ -14,28 +14,33 @@ top logic.
 ![routed top](runs/wbs_top_route.png)
 
 **Status: not signed off.** The partition `wbs_channel` passes its whole
-sign-off (SIGNOFF PASS, run r09). The top is routed with no violation and has
-a GDS and timing views (run r09), but its whole sign-off fails: clock nets
-named like their buffers kept the netlist from being read by seven checks,
-and slew, unbuffered clock ports, one V1 spacing rule, a few timing ends and
-an unfinished constraint audit remain (`runs/r09_top_route.rst`). The scripts
-now name those nets apart and buffer the clock ports (commit 56ba2dd), which
-was tried but not yet routed clean. Every open item stands in
-`signoff/pending`. `make signoff` has not yet been run end to end from a clean
-checkout; its steps were run one by one on the same build.
+sign-off (SIGNOFF PASS, run r09; its layout has not changed since). The top's
+whole sign-off of run r10 passed 20 checks, among them every setup and hold
+item in both modes at SS, TT and FF, slew and load, parasitics, the
+constraint audit, LVS, gate-level simulation and mutants, and failed on its
+configuration's missing crossing and unread-input entries, on the partitions'
+scan inputs against the RTL, on 55 V1.S.3 markers and on power and IR drop,
+which the locked limits keep from running (`runs/r10_top_signoff.rst`). The
+entries were written and the scan inputs gated since; on the rebuilt top
+(run r11) structure, crossings, equiv and rtl pass, while setup misses by
+14.0 ps on 7 ends, shift hold at FF by 4.8 ps and one pin's slew by 3 ps.
+Every open item stands in `signoff/pending`. `make signoff` has not yet been
+run end to end from a clean checkout; its steps were run one by one.
 
-**RTL freeze** is declared on the RTL of commit f27651f, which every level of
-run r09 was built from. Later RTL changes need a reason from a report, a
-review or a failing test.
+**RTL freeze** is declared on the RTL of commit f27651f. One change has been
+made since, with its reason from the top's sign-off report: the partitions'
+scan inputs are tied to 0 in the RTL (commit 87dcc46), because the rtl and
+equiv checks found them driven by the stitched chains in functional mode.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 Partition figures are from its whole sign-off, which passed (run r09, layout
 of commit 50ac200, the same figures as run r07). Top figures are from the
-routed top of run r09 (layout of commit 93f4b14): its global route, the
-project's own checks with extracted parasitics of both levels, and its whole
-sign-off. Figures that rest on the SRAMs' typical-only timing model are
-estimates.
+routed top of run r10 (layout of commit 83bc338): its whole sign-off and the
+project's own checks with extracted parasitics of both levels, unless the
+row names run r11 (commit 2244b35, some sign-off checks only). Figures that
+rest on the SRAMs' typical-only timing model are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -46,23 +51,26 @@ estimates.
 | partition insertion delay | <= 350 ps (design target 200) | 177 ps `cache_clk`, 138 ps `ch_clk` (SS, worst sink) | r09 |
 | partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r09 |
 | partition static IR drop | <= 0.5% | passes the sign-off's check | r09 |
-| SLVT share | <= 28% of cells | 0.2% partition, 6.4% top (routed) | r09 |
-| plain channels between partitions | <= 12 um | 11.88 um | r09 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | -9.5 ps at SS on one end (not met, estimate) | r09 |
-| top hold, shift, SS / TT / FF (sign-off) | >= 0 | -115.7 / -83.7 / -67.1 ps (not met; 26 clock nets had no parasitics) | r09 |
-| top setup, flat across both levels, SS | WNS >= 0 | -6.1 ps on one `cache_clk` end (not met, estimate) | r09 |
-| top hold, functional, SS / TT / FF | >= 0 | met at every corner (sign-off); flat +23.2 / +14.6 / +1.4 ps (estimate) | r09 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | -39.0 / -34.5 / -41.1 ps on D pins of the partitions' link registers (not met) | r09 |
-| top global route | no overflow | none | r09 |
-| top detailed route | no violations | none, no antenna violation | r09 |
-| top hold buffers and delay cells | < 10% of cell area | 3.41% at each corner | r09 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 100.3 ps at SS (not met), 66.6 at TT, 48.7 at FF | r09 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 650.8 ps at SS (not met); partition pins 399.4 to 412.0 ps against the plan's 330 | r09 |
-| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r09 |
+| SLVT share | <= 28% of cells | 0.2% partition, 5.7% top (routed) | r09, r10 |
+| plain channels between partitions | <= 12 um | 11.88 um | r10 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | met (estimate); -14.0 ps on 7 ends in r11 (not met) | r10, r11 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | met, +1.2 ps worst (estimate); -4.8 ps shift FF on 3 ends in r11 (not met) | r10, r11 |
+| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r10 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +25.7 / +7.9 / -3.0 ps (FF not met, estimate) | r10 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | -28.0 / -28.1 / -49.3 ps on the partitions' own crossings (not met) | r10 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass; one pin 0.3227 ns over 0.32 in r11 (not met) | r10, r11 |
+| top global route | no overflow | none | r10 |
+| top detailed route | no violations | none after one mend round, no antenna violation | r10 |
+| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | 55 V1.S.3 markers (not met; 140 in r09) | r10 |
+| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r10 |
+| top hold buffers and delay cells | < 10% of cell area | 4.81% at each corner | r10 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 111.3 ps at SS (not met), 76.3 at TT, 59.6 at FF | r10 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 674.8 ps at SS (not met); partition pins 412.5 to 440.0 ps against the plan's 330 | r10 |
+| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,706 top (synthesized) | r09 |
+| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,686 top (synthesized, as the sign-off counts) | r09, r10 |
 
 ## Documents
 
