@@ -657,16 +657,20 @@ mux in the south band, and ``apb_clk`` stays at the west end.
 Power grid
 ----------
 
-The partition grid has M1 rails and M5 and M6 straps, with its supply pins on
-M6. The top grid adds M7, M8 and M9 straps over the whole strip, and M5
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top grid adds M7, M8 and M9 straps over the whole strip, and M5
 straps reach the M4 supply pins of the SRAMs. Power enters on M9 at points
 50 um apart along each strap.
 
-The top's rails meet its M5 straps through V1 arrays whose M2 ends 2 nm past
-the outer cuts. The kit's rules then keep any other V1 without an M2 end-cap
-30 nm away corner to corner (V1.S.3), which the router's LEF does not hold.
-The top's detailed routing therefore runs with V1 blockages 30 nm wider than
-each array, which are taken out again before the database is written.
+The top has the same M1 and M2 rails. Joined straight from M1 to M5, the
+grid's V1 arrays ended their M2 2 nm past the outer cuts, and the kit's rules
+then keep any other V1 without an M2 end cap 30 nm away corner to corner
+(V1.S.3). V1s inside scan flops beside the arrays stood 27.2 nm away. The M2
+rail gives every grid V1 a full end cap, so such pairs come under the 27 nm
+rule for one end-capped V1. The V1 blockages 30 nm wider than each grid
+array, which kept the router's own V1s away while the grid had no end caps,
+are gone. Around the rails' arrays they covered pins beside the rails, and
+the router left 229 cut spacing violations against them.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition takes 0.5% from its M6 pins to its cells, and

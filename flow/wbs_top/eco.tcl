@@ -82,7 +82,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: $stage at $corner, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
-route_with_keepouts $::env(LAYOUT_DIR)/$stage.drc.rpt 2400
+route_and_mend $::env(LAYOUT_DIR)/$stage.drc.rpt 2400
 
 # fill
 filler_placement $filler_cells

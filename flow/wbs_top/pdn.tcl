@@ -9,15 +9,22 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top cells: M1 rails, M5 and M6 straps as in the partition, then M7 to M9 over the whole strip
+# top cells: M1 and M2 rails, M5 and M6 straps as in the partition, then M7 to M9 over the whole strip
+# Joined straight from M1 to M5, the grid's V1 arrays ended their M2 2 nm
+# past the outer cuts, and V1s inside scan flops beside them stood 27.2 nm
+# away corner to corner, under the 30 nm that the DRC deck's V1.S.3 rule asks
+# between V1s without a 5 nm M2 end cap. The M2 rail gives every grid V1 a
+# full end cap, as in the partition.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 

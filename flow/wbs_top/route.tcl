@@ -16,7 +16,7 @@ set_thread_count $::env(THREADS)
 # detailed route
 # The router stops on its own when it judges the violations left fixed in
 # place, so it gets a time limit to keep trying new starts while they gain.
-route_with_keepouts $::env(LAYOUT_DIR)/route.drc.rpt 2400
+route_and_mend $::env(LAYOUT_DIR)/route.drc.rpt 2400
 
 # fill
 filler_placement $filler_cells
