@@ -418,6 +418,9 @@ The top's last hold repair runs on the routed layout with extracted
 parasitics, one corner a session: SS, TT, FF and then SS again for setup. With
 the three corners loaded together, the fast corner took part of the slow
 corner's delays and showed shift-mode hold met on ends that missed by 40 ps.
+The fast corner aims
+30 ps past zero and the others 20 ps, because the last slow-corner repair
+resizes cells on the intake inputs and takes up to 10 ps of fast-corner hold.
 In shift mode the west trees reach ``scan_clk`` through chains of delay
 buffers, which speed up more at FF than the long ``cache_clk`` trunk wires, so
 the paths from the register file into the rate controller need their hold

@@ -24,12 +24,18 @@ set block [ord::get_db_block]
 
 # extracted parasitics, with the constraints read after them, since the
 # port budgets follow the extracted tree
+# The scan chains return across the strip into lockup latches, which borrow
+# into their transparent phase. This extraction read such a link 33 ps
+# faster than sign-off's did, so the repair here allows those latches 480 ps
+# of borrowing, where sign-off allowed 510.
+set lockup_borrow 480
 proc extract_and_time {spef} {
-  global kit mode_sdcs
+  global kit mode_sdcs lockup_borrow
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
   read_modes $mode_sdcs
+  set_max_time_borrow $lockup_borrow [get_cells scan_lockup_*]
 }
 remove_fillers
 extract_and_time $::env(LAYOUT_DIR)/$stage.spef
@@ -49,9 +55,10 @@ set placed [placement_of]
 # read fast-corner hold 12 to 15 ps better than sign-off did on the same
 # layout, so hold aims 20 ps past zero here. The fast corner's hold cells
 # then cost setup on a few intake inputs at the slow corner, so the slow
-# corner comes last once more.
+# corner comes last once more. Its resizing took about 10 ps more from
+# fast-corner hold on those inputs, so the fast corner aims 30 ps past zero.
 set eco_setup_margin 10
-set eco_hold_margin 20
+set eco_hold_margin [expr {$corner eq "FF" ? 30 : 20}]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 if {$corner eq "SS"} {
