@@ -99,14 +99,16 @@ pictures: runs/wbs_channel_place.png runs/wbs_top_place.png
 # Every step runs even where an earlier one fails, and the target fails if any did.
 # A partition's run must stand under build/signoff, where the top's level check reads it.
 SIGNOFF_JOBS ?= 4
+# --record writes the top's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff handoff
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k backend-channel || failed="$$failed backend-channel"; \
-	signoff run signoff/wbs_channel.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-wbs_channel"; \
+	signoff run signoff/wbs_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff-wbs_channel"; \
 	$(MAKE) --no-print-directory -k backend-top || failed="$$failed backend-top"; \
-	signoff run signoff/wbs_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-wbs_top"; \
+	signoff run signoff/wbs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff-wbs_top"; \
 	$(MAKE) --no-print-directory -k checks-top xcheck || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels pass and every own check passes"
