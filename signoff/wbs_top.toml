@@ -151,7 +151,7 @@ reason = "assertion through the release gate into the register file's synchronou
 # scan paths in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_control.u_regfile.*", "u_clocking.u_apb_rst_sync.u_sync.stage2"]
+from = ["u_control.u_regfile.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chains that end on apb_clk flip-flops, and scan_out is read only in shift"
+reason = "chains that end on the register file's apb_clk flip-flops, and scan_out is read only in shift. The chains are ordered by placement, so the flop that ends each follows the layout"
