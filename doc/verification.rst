@@ -554,6 +554,10 @@ lookup snapshot, which the bench had held at 0 because the low word of every
 beat carried a small serial number. The serial number is now multiplied by an
 odd constant and inverted in beat 1.
 
+Survivor 109 of the top's control draws in the whole sign-off of run r12
+(``take_valid`` of the rate controller stuck at 1) has no test that kills it
+yet, and stands as a listed miss. It was not argued equivalent.
+
 Not covered
 -----------
 

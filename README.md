@@ -13,19 +13,18 @@ top logic.
 
 ![routed top](runs/wbs_top_route.png)
 
-**Status: not signed off.** The partition `wbs_channel` passes its whole
-sign-off (SIGNOFF PASS, run r09; its layout has not changed since). The top's
-whole sign-off of run r10 passed 20 checks, among them every setup and hold
-item in both modes at SS, TT and FF, slew and load, parasitics, the
-constraint audit, LVS, gate-level simulation and mutants, and failed on its
-configuration's missing crossing and unread-input entries, on the partitions'
-scan inputs against the RTL, on 55 V1.S.3 markers and on power and IR drop,
-which the locked limits keep from running (`runs/r10_top_signoff.rst`). The
-entries were written and the scan inputs gated since; on the rebuilt top
-(run r11) structure, crossings, equiv and rtl pass, while setup misses by
-14.0 ps on 7 ends, shift hold at FF by 4.8 ps and one pin's slew by 3 ps.
-Every open item stands in `signoff/pending`. `make signoff` has not yet been
-run end to end from a clean checkout; its steps were run one by one.
+**Status: not signed off.** `make signoff` ran end to end from a clean
+checkout (run r12, commit 5494739). The partition `wbs_channel` passes its
+whole sign-off (SIGNOFF PASS). The top's whole sign-off passed 25 checks,
+among them every setup, hold, slew and load item in both modes at SS, TT and
+FF, DRC (no V1.S.3 marker left), LVS, gate-level simulation and mutants. It
+failed on port skew (247 registers of the demand skid up to 64.9 ps from the
+mean, against 55.6 ps) and on one crossing entry that named a chain end which
+this layout no longer has; that entry was corrected and crossings then
+passed alone. Power and IR drop stay open, because the locked limits name a
+macro that is not built. The own checks fail on `cache_clk` insertion and
+skew through the hierarchy and on flat hold (`runs/r12_top_signoff.rst`).
+Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
@@ -35,42 +34,42 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Partition figures are from its whole sign-off, which passed (run r09, layout
-of commit 50ac200, the same figures as run r07). Top figures are from the
-routed top of run r10 (layout of commit 83bc338): its whole sign-off and the
-project's own checks with extracted parasitics of both levels, unless the
-row names run r11 (commit 2244b35, some sign-off checks only). Figures that
-rest on the SRAMs' typical-only timing model are estimates.
+All figures are from run r12: `make signoff` from a clean checkout of
+commit 5494739 (layout scripts of commit 5573507), with the whole sign-off of
+both levels and the project's own checks on extracted parasitics of both
+levels, unless the row names another run. Figures that rest on the SRAMs'
+typical-only timing model are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r09 |
-| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off); +41 / +21 / +10 ps functional at global route | r09 |
-| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r09 |
-| partition skew per domain | <= 80 ps | 15 ps `cache_clk`, 5 ps `ch_clk` (SS) | r09 |
-| partition insertion delay | <= 350 ps (design target 200) | 177 ps `cache_clk`, 138 ps `ch_clk` (SS, worst sink) | r09 |
-| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r09 |
-| partition static IR drop | <= 0.5% | passes the sign-off's check | r09 |
-| SLVT share | <= 28% of cells | 0.2% partition, 5.7% top (routed) | r09, r10 |
-| plain channels between partitions | <= 12 um | 11.88 um | r10 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | met (estimate); -14.0 ps on 7 ends in r11 (not met) | r10, r11 |
-| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | met, +1.2 ps worst (estimate); -4.8 ps shift FF on 3 ends in r11 (not met) | r10, r11 |
-| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r10 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +25.7 / +7.9 / -3.0 ps (FF not met, estimate) | r10 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | -28.0 / -28.1 / -49.3 ps on the partitions' own crossings (not met) | r10 |
-| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass; one pin 0.3227 ns over 0.32 in r11 (not met) | r10, r11 |
-| top global route | no overflow | none | r10 |
-| top detailed route | no violations | none after one mend round, no antenna violation | r10 |
-| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | 55 V1.S.3 markers (not met; 140 in r09) | r10 |
-| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r10 |
-| top hold buffers and delay cells | < 10% of cell area | 4.81% at each corner | r10 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 111.3 ps at SS (not met), 76.3 at TT, 59.6 at FF | r10 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 674.8 ps at SS (not met); partition pins 412.5 to 440.0 ps against the plan's 330 | r10 |
+| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r12 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off) | r12 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r12 |
+| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 5.0 ps `ch_clk` (SS) | r12 |
+| partition insertion delay | <= 350 ps (design target 200) | 177.1 ps `cache_clk`, 138.1 ps `ch_clk` (SS, worst sink) | r12 |
+| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r12 |
+| partition static IR drop | <= 0.5% | passes the sign-off's check | r12 |
+| SLVT share | <= 28% of cells | 0.2% partition, 6.2% top | r12 |
+| plain channels between partitions | <= 12 um | 11.88 um | r12 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +13.3 ps at SS on flip-flops (estimate); lockup latches borrow within their limit | r12 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +1.1 ps worst, shift at FF (estimate) | r12 |
+| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 64.9 ps, 247 demand-skid registers over (not met) | r12 |
+| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r12 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +36.8 / +11.5 / -6.2 ps (FF not met, estimate) | r12 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | -48.3 / -31.0 / -53.3 ps on the partitions' own crossings (not met) | r12 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r12 |
+| top global route | no overflow | none | r12 |
+| top detailed route | no violations | none after three mend rounds, no antenna violation | r12 |
+| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r12 |
+| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r12 |
+| top hold buffers and delay cells | < 10% of cell area | 9.07% at each corner | r12 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 133.7 ps at SS (not met), 98.1 at TT, 79.1 at FF; best 100.3 ps (r09) | r12 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 704.2 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 617.9 ps in a trial that was not taken into the flow | r12 |
 | outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,686 top (synthesized, as the sign-off counts) | r09, r10 |
+| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r12 |
 
 ## Documents
 
