@@ -1,3 +1,8 @@
+# Timing checks follow the library's conditions. A scan flop's D checks hold
+# only while SE is 0, so in shift mode, where scan_en holds SE at 1, its D pin
+# is not sampled and its SI checks apply. The unconditioned default arcs would
+# time every D pin in shift mode as well.
+set sta_cond_default_arcs_enabled 0
 source scripts/flat_design.tcl
 
 # worst slack of a path group and the sum of its failing ends, in ps
