@@ -51,6 +51,23 @@ proc placement_of {} {
 set before [instance_names]
 set placed [placement_of]
 
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_cells]
+
+# clock gates of late port registers
+# Behind the intake skids' ICGx1 gates the tree builder built four levels,
+# which reached port registers 65 ps after the mean of the clock's registers
+# at sign-off (run r12), where its port skew allows 5% of the period. On the
+# first repair, a gate whose port registers end more than 2.5% of the period
+# after that mean becomes an ICGx3, and the clock buffer that drives it a
+# BUFx12f. A larger gate gained no more in a trial on the r12 layout.
+set cache_ports {wbd_* wbf_* lkp_*}
+if {$::env(GATE_SIZING)} {
+  source flow/wbs_top/clock_tree.tcl
+  source flow/wbs_top/gate_sizing.tcl
+  size_late_gates cache_clk $cache_ports 0.025 ICGx3 BUFx12f $::env(LAYOUT_DIR)/$stage.gates.rpt
+}
+
 # Setup is repaired at the slow corner and hold at each corner. This timer
 # read fast-corner hold 12 to 15 ps better than sign-off did on the same
 # layout, so hold aims 20 ps past zero here. The fast corner's hold cells
@@ -59,8 +76,6 @@ set placed [placement_of]
 # fast-corner hold on those inputs, so the fast corner aims 30 ps past zero.
 set eco_setup_margin 10
 set eco_hold_margin [expr {$corner eq "FF" ? 30 : 20}]
-global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_cells]
 if {$corner eq "SS"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
