@@ -654,7 +654,11 @@ settled at the top's first clock tree. The skew limits are
 hierarchy. Port budgets count from the mean clock arrival at the port
 registers, so the port registers of each interface are clocked within 5% of
 the period of their mean (56 ps for ``cache_clk``, 62 ps for
-``ch_clk``). Each ``ch_clkK`` enters beneath its partition and passes only its
+``ch_clk``). The intake skid buffers, whose registers are most of the
+``cache_clk`` port registers, stand behind ``ICGx1`` gates with trees four
+levels deep. On the first repair of the routed top, each gate whose port
+registers end more than 2.5% of the period after the mean of the clock's
+registers is made an ``ICGx3``, and the buffer that drives it a ``BUFx12f``. Each ``ch_clkK`` enters beneath its partition and passes only its
 mux in the south band, and ``apb_clk`` stays at the west end.
 
 Power grid

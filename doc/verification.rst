@@ -555,8 +555,13 @@ beat carried a small serial number. The serial number is now multiplied by an
 odd constant and inverted in beat 1.
 
 Survivor 109 of the top's control draws in the whole sign-off of run r12
-(``take_valid`` of the rate controller stuck at 1) has no test that kills it
-yet, and stands as a listed miss. It was not argued equivalent.
+(``take_valid`` of the rate controller stuck at 1) is the rate controller's
+row of the table above. It writes channel 0's clamped rate one cycle earlier
+after a cache reset, which the Interface specification's 8-cycle bound on a
+new rate allows, so no test of the specified behaviour can tell it apart.
+No test kills it, and it stays a listed miss. It is not equivalent at the
+ports, since a configuration push that lands at the release shows the new
+floor one cycle earlier on ``rate_flush``.
 
 Not covered
 -----------
@@ -721,3 +726,30 @@ chain's header line, not the element lines, and compares the last
 record with two neighbouring flops swapped, or one element line dropped with
 the count kept, would therefore pass. This weakness was found by reading the
 testbench and has not been run.
+
+Flat timing times the library's conditional checks and leaves out the
+unconditioned default arcs. A scan flop's D checks apply only while its SE
+pin is 0, so in shift mode, where ``scan_en`` holds every SE pin at 1, the D
+pin is not timed and the SI pin is. With the default arcs, which time every D
+pin in shift mode as well, the routed top of run r12 missed shift hold by
+48.3, 31.0 and 53.3 ps at SS, TT and FF, on D pins of the partitions' own
+crossings (1,321 ends at FF) and on three intake inputs. Under the conditions
+the same layout met shift hold by 36.8, 20.3 and 9.6 ps. The crossings'
+D pins miss with the default arcs because in shift mode the two clocks of a
+partition reach it along separate branches from the west end, the
+``cache_clk`` trunk and the ``scan_clk`` branch of a ``ch_clk`` mux. At FF
+the worst end of ``u_channel0`` was clocked 101 ps after its launching
+register, about 37 ps of it from the early and late derates on the 700 ps of
+path that the branches do not share. Capture with ``scan_en`` low is not a
+mode of the specification, and no run has timed it.
+
+The port budgets in the flat run count from the same register as at the
+top's sign-off. ``flat_design.tcl`` holds the partitions' clock pins at 0
+while it reads the constraints, so that the mean clock arrival, which chooses
+the reference register, is taken over the top's own registers, as the top's
+sign-off takes it with each partition as a macro. Before, the mean took in
+the partitions' registers as well, which are reached some 50 ps earlier at
+FF, and an intake input of the routed top read 4.3 ps of functional hold
+miss at FF (run r13) that the top's sign-off, counting from its own
+registers, met. With the same reference the flat run met functional hold by
+12.1 ps at FF.

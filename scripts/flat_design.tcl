@@ -59,11 +59,28 @@ proc partition_crossings {} {
 
 # The port budgets count from the mean clock arrival at the registers, which
 # only a mode with a scene can measure, so the constraints come after the scenes.
+# The top's sign-off sees each partition as a macro, so its port budgets count
+# from the mean clock arrival at the top's own registers. The partitions'
+# clock pins are held at 0 while the constraints are read, which leaves their
+# registers out of that mean here as well, and are released after.
 source flow/common/stage.tcl
+set partition_clock_drivers {}
+foreach instance $partitions {
+  foreach name {cache_clk ch_clk} {
+    set net [get_nets -of_objects [get_pins $instance/$name]]
+    set driver [get_pins -quiet -of_objects $net -filter {direction == output}]
+    if {[llength $driver] != 1} {
+      error "flat: $instance/$name has [llength $driver] drivers, not one"
+    }
+    lappend partition_clock_drivers $driver
+  }
+}
 foreach mode {func shift} {
   set_mode $mode
   set ::clock_tree_built 1
+  set_case_analysis 0 $partition_clock_drivers
   read_constraints $::env([string toupper $mode]_SDC)
+  unset_case_analysis $partition_clock_drivers
   if {$mode eq "func"} {
     partition_crossings
   }
