@@ -23,6 +23,7 @@ r10   wbs_top     sign-off, fails     met        0            +1.2          0   
 r11   wbs_top     partial sign-off    -14.0      -55.6        -4.8          0          0 / n/r   n/r
 r12   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r12   wbs_top     sign-off, fails     +13.3      0            +1.1          0          0 / 0     11,591
+r13   wbs_top     sign-off, open      +12.7      0            +3.3          0          0 / 0     11,591
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -31,6 +32,11 @@ sign-off command with ``--record``.
 In the DRC column of r09, the first figure is the router's count and the
 second the sign-off deck's.
 
-In r10 to r12 the top's slack and hold are the sign-off command's, on
+In r10 to r13 the top's slack and hold are the sign-off command's, on
 extracted parasitics with the partition by its views. The r11 row comes from
 runs of the sign-off command limited to some checks (n/r: not run).
+
+In r13 the top's verdict leaves only power and IR drop open, which the
+locked limits keep from being judged; its setup figure counts flip-flop
+ends, read from the sign-off's parasitics by the layout tool's timer, and the
+lockup latches borrow within their limit.

@@ -13,18 +13,16 @@ top logic.
 
 ![routed top](runs/wbs_top_route.png)
 
-**Status: not signed off.** `make signoff` ran end to end from a clean
-checkout (run r12, commit 5494739). The partition `wbs_channel` passes its
-whole sign-off (SIGNOFF PASS). The top's whole sign-off passed 25 checks,
-among them every setup, hold, slew and load item in both modes at SS, TT and
-FF, DRC (no V1.S.3 marker left), LVS, gate-level simulation and mutants. It
-failed on port skew (247 registers of the demand skid up to 64.9 ps from the
-mean, against 55.6 ps) and on one crossing entry that named a chain end which
-this layout no longer has; that entry was corrected and crossings then
-passed alone. Power and IR drop stay open, because the locked limits name a
-macro that is not built. The own checks fail on `cache_clk` insertion and
-skew through the hierarchy and on flat hold (`runs/r12_top_signoff.rst`).
-Every open item stands in `signoff/pending`.
+**Status: not signed off.** The partition `wbs_channel` passes its whole
+sign-off (SIGNOFF PASS, run r12, from a clean checkout; its GDS, DEF and
+netlist are unchanged since). The top's whole sign-off (run r13, commit
+9683264) passes every check that it judges, among them every setup, hold,
+slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
+crossings, gate-level simulation and mutants. Power and IR drop stay open,
+because the locked limits name a macro that is not built, so the top's
+verdict is SIGNOFF OPEN, not SIGNOFF PASS. The own checks fail only on `cache_clk`
+insertion and skew through the hierarchy, each missed by four attempts
+(`runs/r13_top_signoff.rst`). Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
@@ -34,11 +32,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-All figures are from run r12: `make signoff` from a clean checkout of
-commit 5494739 (layout scripts of commit 5573507), with the whole sign-off of
-both levels and the project's own checks on extracted parasitics of both
-levels, unless the row names another run. Figures that rest on the SRAMs'
-typical-only timing model are estimates.
+Top figures are from run r13: the top rebuilt from its routed database with
+the layout scripts of commit 407de47, its whole sign-off at commit 9683264
+and the project's own checks on extracted parasitics of both levels.
+Partition figures are from run r12, `make signoff` from a clean checkout of
+commit 5494739, whose partition is unchanged since. Figures that rest on the
+SRAMs' typical-only timing model are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -49,27 +48,27 @@ typical-only timing model are estimates.
 | partition insertion delay | <= 350 ps (design target 200) | 177.1 ps `cache_clk`, 138.1 ps `ch_clk` (SS, worst sink) | r12 |
 | partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r12 |
 | partition static IR drop | <= 0.5% | passes the sign-off's check | r12 |
-| SLVT share | <= 28% of cells | 0.2% partition, 6.2% top | r12 |
-| plain channels between partitions | <= 12 um | 11.88 um | r12 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +13.3 ps at SS on flip-flops (estimate); lockup latches borrow within their limit | r12 |
-| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +1.1 ps worst, shift at FF (estimate) | r12 |
-| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 64.9 ps, 247 demand-skid registers over (not met) | r12 |
-| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r12 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +36.8 / +11.5 / -6.2 ps (FF not met, estimate) | r12 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | -48.3 / -31.0 / -53.3 ps on the partitions' own crossings (not met) | r12 |
-| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r12 |
+| SLVT share | <= 28% of cells | 0.2% partition, 6.2% top | r13 |
+| plain channels between partitions | <= 12 um | 11.88 um | r13 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +12.7 ps at SS on flip-flops (layout timer on the sign-off's parasitics), output setup +10.4 ps (estimate); lockup latches borrow within their limit | r13 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +3.3 ps worst, shift at FF (estimate) | r13 |
+| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 43.7 ps at SS, 40.3 at TT, 37.8 at FF | r13 |
+| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r13 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +45.5 / +33.5 / +12.1 ps (estimate) | r13 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | +36.8 / +20.3 / +9.6 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r13 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r13 |
 | top global route | no overflow | none | r12 |
-| top detailed route | no violations | none after three mend rounds, no antenna violation | r12 |
-| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r12 |
-| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r12 |
-| top hold buffers and delay cells | < 10% of cell area | 9.07% at each corner | r12 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 133.7 ps at SS (not met), 98.1 at TT, 79.1 at FF; best 100.3 ps (r09) | r12 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 704.2 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 617.9 ps in a trial that was not taken into the flow | r12 |
+| top detailed route | no violations | none; every repair stage routed clean | r13 |
+| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r13 |
+| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r13 |
+| top hold buffers and delay cells | < 10% of cell area | 9.02% at each corner | r13 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 121.5 ps at SS (not met), 84.8 at TT, 71.2 at FF; best 100.3 ps (r09) | r13 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 692.0 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 617.9 ps in a trial that was not taken into the flow (r12) | r13 |
 | outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r12 |
+| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r12, r13 |
 
 ## Documents
 
