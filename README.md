@@ -19,8 +19,8 @@ netlist are unchanged since). The top's whole sign-off (run r13, commit
 9683264) passes every check that it judges, among them every setup, hold,
 slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
 crossings, gate-level simulation and mutants. Power and IR drop stay open,
-because the locked limits name a macro that is not built, so the top's
-verdict is SIGNOFF OPEN, not SIGNOFF PASS. The own checks fail only on `cache_clk`
+because the locked limits name a macro that is not built, so the top's verdict
+is SIGNOFF OPEN, not SIGNOFF PASS. The own checks fail only on `cache_clk`
 insertion and skew through the hierarchy, each missed by four attempts
 (`runs/r13_top_signoff.rst`). Every open item stands in `signoff/pending`.
 
