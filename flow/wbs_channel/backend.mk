@@ -49,8 +49,9 @@ $(CHANNEL_DIR)/final.def: $(CHANNEL_DIR)/route.hash
 	@grep -h '^route:' $(@D)/route.log
 
 # GDS from the kit's cells
-$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def flow/common/gds.py
-	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< GDS_FILE=$@ \
+$(CHANNEL_DIR)/gds.hash: $(CHANNEL_DIR)/final.def flow/common/gds.py
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/gds.hash
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(CHANNEL_DIR)/final.def GDS_FILE=$@ \
 	  klayout -zz -r flow/common/gds.py > $(CHANNEL_DIR)/gds.log 2>&1 || { tail -n 20 $(CHANNEL_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(CHANNEL_DIR)/gds.log
 

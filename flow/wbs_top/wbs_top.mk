@@ -146,12 +146,14 @@ $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: $(TOP_
 	@cat $(@D)/$*.before.rpt $(@D)/$*.scenes.rpt
 
 # final database, netlist and hold record
-$(TOP_DIR)/final.def: $(TOP_DIR)/eco4.odb flow/wbs_top/final.tcl
+$(TOP_DIR)/final.hash: $(TOP_DIR)/eco4.odb flow/wbs_top/final.tcl
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.hash
 	$(call layout,flow/wbs_top/final.tcl,$(@D),$(@D)/final.log,FROM_STAGE=eco4 $(TOP_VIEWS))
 
 # GDS from the kit's cells and the partitions' own GDS; the buffer macros have none
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py
-	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< GDS_FILE=$@ MACRO_GDS=$(CHANNEL_DIR)/final.gds EMPTY_MACROS=fakeregfile_ \
+$(TOP_DIR)/gds.hash: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.hash
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TOP_DIR)/final.def GDS_FILE=$@ MACRO_GDS=$(CHANNEL_DIR)/final.gds EMPTY_MACROS=fakeregfile_ \
 	  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
 	  klayout -zz -r flow/wbs_top/gds.py > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/gds.log
