@@ -24,6 +24,9 @@ r11   wbs_top     partial sign-off    -14.0      -55.6        -4.8          0   
 r12   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r12   wbs_top     sign-off, fails     +13.3      0            +1.1          0          0 / 0     11,591
 r13   wbs_top     sign-off, open      +12.7      0            +3.3          0          0 / 0     11,591
+r14   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
+r14   wbs_top     sign-off, open      +12.7      0            +3.3          0          0 / 0     11,591
+r14   wbs_top     SLVT clock, fails   -6.2       n/r          +20.2 (TT)    15 / 9     0 / n/r   n/r
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -40,3 +43,10 @@ In r13 the top's verdict leaves only power and IR drop open, which the
 locked limits keep from being judged; its setup figure counts flip-flop
 ends, read from the sign-off's parasitics by the layout tool's timer, and the
 lockup latches borrow within their limit.
+
+The r14 rows of the two sign-offs come from ``make signoff`` on a clean
+checkout and repeat the figures of r12 (partition) and r13 (top). The
+third r14 row is the SLVT clock trial's second build, which stopped in its
+fast-corner repair when the global route overflowed (most overflowing
+tracks on one edge, horizontal / vertical). Its slack is after the first
+repair at SS and its hold after the second at TT, by the layout tool.

@@ -13,16 +13,17 @@ top logic.
 
 ![routed top](runs/wbs_top_route.png)
 
-**Status: not signed off.** The partition `wbs_channel` passes its whole
-sign-off (SIGNOFF PASS, run r12, from a clean checkout; its GDS, DEF and
-netlist are unchanged since). The top's whole sign-off (run r13, commit
-9683264) passes every check that it judges, among them every setup, hold,
-slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
+**Status: not signed off.** `make signoff` from a clean checkout of commit
+4d8d9bc (run r14) gives SIGNOFF PASS for the partition `wbs_channel` and
+SIGNOFF OPEN for the top, with the figures of runs r12 and r13. The top's
+whole sign-off passes every check that it judges, among them every setup,
+hold, slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
 crossings, gate-level simulation and mutants. Power and IR drop stay open,
 because the locked limits name a macro that is not built, so the top's verdict
 is SIGNOFF OPEN, not SIGNOFF PASS. The own checks fail only on `cache_clk`
-insertion and skew through the hierarchy, each missed by four attempts
-(`runs/r13_top_signoff.rst`). Every open item stands in `signoff/pending`.
+insertion and skew through the hierarchy, each missed by five attempts
+(`runs/r13_top_signoff.rst`, `runs/r14_clock_threshold.rst`). Every open item
+stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
@@ -33,11 +34,13 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Targets and measured results
 
 Top figures are from run r13: the top rebuilt from its routed database with
-the layout scripts of commit 407de47, its whole sign-off at commit 9683264
-and the project's own checks on extracted parasitics of both levels.
-Partition figures are from run r12, `make signoff` from a clean checkout of
-commit 5494739, whose partition is unchanged since. Figures that rest on the
-SRAMs' typical-only timing model are estimates.
+the layout scripts of commit 407de47, its whole sign-off at commit 9683264 and
+the project's own checks on extracted parasitics of both levels. Partition
+figures are from run r12, `make signoff` from a clean checkout of commit
+5494739. Run r14, `make signoff` from a clean checkout of commit 4d8d9bc,
+repeated every figure of both levels, and a rebuild of both levels from
+synthesis gave the same netlists and GDS, byte for byte. Figures that rest on
+the SRAMs' typical-only timing model are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ SRAMs' typical-only timing model are estimates.
 | top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r13 |
 | top hold buffers and delay cells | < 10% of cell area | 9.02% at each corner | r13 |
 | `cache_clk` skew through the hierarchy | <= 100 ps | 121.5 ps at SS (not met), 84.8 at TT, 71.2 at FF; best 100.3 ps (r09) | r13 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 692.0 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 617.9 ps in a trial that was not taken into the flow (r12) | r13 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 692.0 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 607.1 ps on the routed top of a trial whose fast-corner repair did not route (r14) | r13 |
 | outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
