@@ -269,6 +269,16 @@ proc mux_branch_arrival {mux partition_lib {scene shift_SS}} {
   branch_arrival [[output_of $mux] getNet] $scene scan_clk early
 }
 
+# mean cache_clk arrival at the given macro clock pins
+proc macro_clock_arrival {iterms {scene func_SS}} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [clock_arrival $pin cache_clk $scene]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
 # Delay buffers after the driver of each early branch, a few rounds, until
 # every branch is within tolerance of the target or later.
 proc balance_branches {branches target cell tolerance path} {

@@ -21,6 +21,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# clock gates and clock muxes in SLVT, as every other clock cell
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $name -> base]} {
+    error "cts: no kit suffix in $name"
+  }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$master eq "NULL"} {
+    error "cts: no SLVT cell for $name"
+  }
+  $inst swapMaster $master
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    slvt_master $inst
+  }
+}
+foreach port {cache_clk apb_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3} {
+  slvt_master [[output_of_net [clock_mux_output $port]] getInst]
+}
+
 # cache_clk loads by kind
 set root [clock_mux_output cache_clk]
 set partition_pins {}
@@ -350,25 +371,34 @@ set_dont_touch [get_cells -quiet clock_balance*]
 # Read and write clocks of each channel's macros from a buffer and an
 # inverter of their own, which a macro's clock pins would otherwise slow by
 # some 100 ps. The write inverter hangs on the register tree's nearest leaf.
-# The read buffer hangs on the channel's register tap, ahead of that tree,
-# because from a leaf the read clocks arrived at 667 to 685 ps, past the
-# specification's 595 ps to every sink.
+# The read buffer hangs on the register tap's own output, ahead of the delay
+# buffers that balance the tap's tree, and gets delay buffers of its own:
+# behind the tree's delay buffers the read clocks of u_buffer3 arrived at
+# 692 ps, past the specification's 595 ps to every sink.
 set leaves [register_leaves [dict values $taps]]
 set read_master [$db findMaster $rclk_buffer]
 set inverter_master [$db findMaster $wclk_inverter]
+set read_branches {}
 foreach channel {0 1 2 3} {
   set reads [lsearch -all -inline -regexp [lmap iterm $read_clocks {list [[$iterm getInst] getName] $iterm}] "^u_buffer$channel\\."]
   set writes [lsearch -all -inline -regexp [lmap iterm $write_clocks {list [[$iterm getInst] getName] $iterm}] "^u_buffer$channel\\."]
   if {[llength $reads] != 4 || [llength $writes] != 4} {
     error "cts: channel $channel has [llength $reads] read and [llength $writes] write clock pins, not 4 each"
   }
-  set tap_net [dict get $taps $channel]
-  set tap [list [list $tap_net {*}[iterm_centre [output_of_net $tap_net]]]]
-  macro_clock_driver $read_master read_clock$channel [lmap pair $reads {lindex $pair 1}] $tap
+  set tap_output [[$block findInst cache_clk_tap$channel] findITerm Y]
+  set tap [list [list [$tap_output getNet] {*}[iterm_centre $tap_output]]]
+  set driver [macro_clock_driver $read_master read_clock$channel [lmap pair $reads {lindex $pair 1}] $tap]
+  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins read_clock$channel/A] \
+    -buffer_name read_clock_head -net_name read_clock_head
+  lappend read_branches [[$driver findITerm A] getNet] [list macro_clock_arrival [lmap pair $reads {lindex $pair 1}]]
   macro_clock_driver $inverter_master write_clock$channel [lmap pair $writes {lindex $pair 1}] $leaves
 }
 detailed_placement
-set_dont_touch [get_cells {read_clock* write_clock*}]
+estimate_parasitics -placement
+read_modes $mode_sdcs
+balance_branches $read_branches $target $balance_buffer $balance_tolerance $::env(LAYOUT_DIR)/cts.read_balance.rpt
+detailed_placement
+set_dont_touch [get_cells {read_clock* write_clock* clock_balance*}]
 
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1

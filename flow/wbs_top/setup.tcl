@@ -115,22 +115,27 @@ set modes {func shift}
 # cache_clk trunk and H-tree
 # The trunk runs in the band's lowest free rows and the H drops straight onto
 # each partition's pin. Repeaters stand at most trunk_step apart.
-set trunk_buffer BUFx12f_ASAP7_75t_L
+# Every clock cell of the top is SLVT, because at SS cell delay is most of
+# the way from the pin to a sink and the SLVT cells are 16 to 17% faster.
+# The gates, muxes and delay buffers are SLVT too, so that every clock path
+# scales alike from SS to FF and shift-mode hold between the trees holds.
+# A BUFx6f took 115 ps to drive the four read clock pins of a channel.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 110.0
 set trunk_rise 1.35
 set trunk_layers M5-M6
 set trunk_rule clock_double
-set rclk_buffer BUFx6f_ASAP7_75t_L
-set wclk_inverter INVx8_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set rclk_buffer BUFx12f_ASAP7_75t_SL
+set wclk_inverter INVx8_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_sink_slew 60
 
 # The leaves aim at 55 ps of slew at SS rather than the libraries' 33 ps,
 # which takes a level out of the trees behind the staging's clock gates.
 set clock_load_ratio 1.0
-set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 12
 set register_target_cap 560
 
