@@ -1511,6 +1511,8 @@ module wbs_tb;
     check_reset_after_handshake();
     check_snapshot_cut();
     quiesce();
+    check_hold_after_departure(1'b1);
+    quiesce();
   endtask
 
   // a status read whose snapshot is crossing when a cache reset begins may complete either way
@@ -1556,6 +1558,57 @@ module wbs_tb;
         end
       join
       cycles(40);
+    end
+  endtask
+
+  // a reset just after a line has left, swept over the cycles in which its departure can still
+  // be seen, with two more lines to its bank waiting. The first of them issues as soon as the
+  // crossing runs again, and the second must still wait for the first one's pending hold.
+  task automatic check_hold_after_departure(bit cache_domain);
+    for (int trial = 0; trial < 16; trial++) begin
+      int k = trial % CHANNELS;
+      int delay = trial / CHANNELS;
+      int bank = (7 + 11 * trial) % BANKS;
+      int count;
+      line_addr_t first = new_addr(k, bank);
+      line_addr_t waiting [2];
+      foreach (waiting[i]) begin
+        waiting[i] = new_addr(k, bank);
+      end
+      close_link(k);
+      send(PORT_DEMAND, first);
+      if (!cache_domain) begin
+        foreach (waiting[i]) begin
+          send(PORT_DEMAND, waiting[i]);
+        end
+      end
+      wait_intake_idle();
+      cycles(40);
+
+      count = model.link_lines[k];
+      credit_grants[k] += 1;
+      wait_link_lines(k, count + 1, 200, "single credit before the reset");
+      if (cache_domain) begin
+        cycles(delay);
+        fork
+          cache_reset(4, 0.05 + 0.1 * delay);
+          begin
+            @(negedge cache_rst_n);
+            foreach (waiting[i]) begin
+              send(PORT_DEMAND, waiting[i]);
+            end
+          end
+        join
+      end else begin
+        ch_cycles(k, delay);
+        channel_reset(k, 4, 0.05 + 0.1 * delay);
+      end
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_intake_idle();
+      foreach (waiting[i]) begin
+        wait_sent(waiting[i], 600, $sformatf("ch%0d, delay %0d, line to bank %0d after the reset",
+                                             k, delay, bank));
+      end
     end
   endtask
 
@@ -1620,6 +1673,8 @@ module wbs_tb;
     end
     quiesce();
     check_channel_reset_in_handshake();
+    quiesce();
+    check_hold_after_departure(1'b0);
     quiesce();
     for (int k = 0; k < CHANNELS; k++) begin
       audit_intake_credits(k);
