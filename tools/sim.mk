@@ -15,7 +15,7 @@ CACHE_PERIOD_NS := 1.111
 
 SIM_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
-.PHONY: bench bench-verilator xcheck
+.PHONY: bench bench-verilator xcheck hold-margin
 
 # $(call bench_runs,COMMAND,LOG_DIR)
 # A run passes when the simulator exits 0 and the last line it printed is BENCH PASS.
@@ -68,3 +68,31 @@ xcheck: $(SIM_DIR)/xcheck/xcheck.f
 	  || { grep -i -m 5 -e 'BENCH FAIL' -e 'error' $(SIM_DIR)/xcheck/xcheck.log; \
 	       tail -n 1 $(SIM_DIR)/xcheck/xcheck.log; exit 1; }
 	@echo "xcheck: no unknown control output after reset"
+
+# pending hold margin: every run with a probe bound into each scheduler, reporting how many
+# cycles a hold left over from before a clear ends ahead of the first issue after the clear
+HOLD_PROBE := tb/wbs_hold_probe.sv
+
+hold-margin: $(SIM_DIR)/poppy/bench.f $(HOLD_PROBE)
+	@mkdir -p $(SIM_DIR)/hold && rm -f $(SIM_DIR)/hold/margins.txt.new
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(SIM_DIR)/hold/$$(echo $$run | tr ',=' '__').log; \
+	  if timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $< $(abspath $(HOLD_PROBE)) --top $(BENCH_TOP) \
+	       --threads $(SIM_THREADS) --cache $(SIM_DIR)/hold/cache $$args +period_ns=$(CACHE_PERIOD_NS) \
+	       > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$run: $$(grep -m 1 -e 'BENCH FAIL' -e 'HOLD stale' -e 'rror' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	  grep -h '^HOLD [^ ]* clears ' $$log | awk -v run=$$run '{ print run, $$2, $$4, $$6, $$8, $$10, $$12 }' \
+	    >> $(SIM_DIR)/hold/margins.txt.new; \
+	done; \
+	mv $(SIM_DIR)/hold/margins.txt.new $(SIM_DIR)/hold/margins.txt; \
+	awk '$$4 > 0 { stale += $$4; if ($$5 != "none" && (any == "" || $$5 + 0 < any)) any = $$5 + 0; \
+	               if ($$6 != "none" && (bank == "" || $$6 + 0 < bank)) bank = $$6 + 0; harm += $$7 } \
+	     END { printf "hold-margin: %d stale ends, at least %s cycles before the next issue, %s before the next issue to their bank, %d harmful\n", stale, any, bank, harm }' \
+	  $(SIM_DIR)/hold/margins.txt; \
+	test $$failed -eq 0
