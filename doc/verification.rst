@@ -115,6 +115,9 @@ Testbench
      - APB4 master
    * - ``tb/wbs_reset_xcheck_tb.sv``
      - four-state reset check
+   * - ``tb/wbs_hold_probe.sv``
+     - monitor of the pending hold timer, bound into each scheduler by
+       ``make hold-margin`` and never part of the bench
 
 ``cache_clk`` takes its period from ``+period_ns`` (1.111 ns by default).
 The four ``ch_clk`` run at 1.25 ns with different phases and ``apb_clk`` at
@@ -251,10 +254,14 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        asserted 0 to 31 cycles after the first ends, so that some fall one to
        three cycles after the crossing handshake of the first has completed.
        Two lines per channel wait at the ports through the second reset and
-       are written into every crossing FIFO as soon as it ends. Last, 16
+       are written into every crossing FIFO as soon as it ends. Then 16
        reads of ``RATE`` cut by a cache reset at different points of the
        snapshot, each of which must return the old rate, the reset rate or
-       an error with 0.
+       an error with 0. Last, 16 cache resets asserted 1 to 4 cycles after a
+       line has left a closed channel on a single credit, with two lines to
+       the same bank presented through the reset. The first issues as soon
+       as the crossing runs again, and the second must still wait for its
+       pending hold.
    * - ``reset_channel``
      - Nine channel resets, over all four channels, at three fill levels,
        just after a line has left (so its departure may not have been seen),
@@ -266,8 +273,10 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        of one channel asserted 0 to 27 ``cache_clk`` cycles after the cache
        reset ends, which covers every cycle of the handshake's CLEARED and
        DONE states, with lines to that channel and the next written into the
-       FIFO as soon as the cache side runs. Then the intake credits of every
-       channel are counted.
+       FIFO as soon as the cache side runs. Then 16 channel resets asserted 1
+       to 4 ``ch_clk`` cycles after a line has left on a single credit, with
+       two lines to the same bank waiting in the descriptors. Last, the
+       intake credits of every channel are counted.
    * - ``reset_apb``
      - Four register resets in mid-traffic, one cutting a configuration
        write. A read at the first edge after each reset returns the reset
@@ -455,10 +464,18 @@ Running
 fails. ``make xcheck`` runs the reset check. The simulator and its options
 are set in ``tools/sim.mk``. The bench writes no files and uses no
 hierarchical reference into ``dut``, so the sign-off command can run it on
-the RTL and on netlists. All twelve runs together took about 18 s in
-Verilator and 17 s in the four-state simulator, not counting the builds, on
-a machine that was running a layout at the same time. ``credits`` alone
-took 2.6 s in Verilator.
+the RTL and on netlists. All twelve runs together took 5.2 s in the
+sign-off's bench check on commit 678903d (Verilator) and 6.9 s in the
+four-state simulator on one thread, not counting the builds. The longest
+runs were ``reset_channel`` (0.9 s, 17 us simulated) and ``credits``
+(0.9 s).
+
+``make hold-margin`` runs every run in the four-state simulator with
+``tb/wbs_hold_probe.sv`` bound into each scheduler. The probe keeps two
+copies of the pending hold timer, one cleared by a reset or FIFO clear and
+one not, and counts in cycles how long before the first issue after the
+clear each end that only the uncleared copy has comes, both to any bank and
+to the bank of that end. A run fails when such an end meets a pending flag.
 
 Results
 -------
@@ -468,10 +485,14 @@ with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
 
 The figures below come from the sign-off coverage and mutant checks, run on
-both configurations with the full bench: the top's on commit 7960cb2, the
-partition's in its whole sign-off of run r09, with the extended ``credits``
-run. Lines and branches count every module once. The partition's figures are
-those of ``u_channel0`` in the top-level bench.
+both configurations with the full bench. Lines and branches are those of the
+top's check on commit 7960cb2 and of the partition's whole sign-off of run
+r09, with the extended ``credits`` run, and were not run again with the
+departure tries. The mutant figures are from the design, bench and mutant
+checks of both configurations on commit 678903d, which drew the same mutants
+and gave the same verdicts as the same checks on commit cacea8a, before the
+departure tries were added. Lines and branches count every module once. The
+partition's figures are those of ``u_channel0`` in the top-level bench.
 
 .. list-table::
    :header-rows: 1
@@ -507,24 +528,44 @@ still crossing (``wbs_regfile``).
 
    * - surviving mutant
      - reason
-   * - ``wbs_regfile``: constant bit of ``read_data`` on a write
+   * - ``wbs_regfile``: constant bit of ``read_data`` on a write (top,
+       survivor 11)
      - It changes ``apb_prdata`` during a write to a configuration register,
        which the Interface specification leaves free.
    * - ``wbs_scheduler``: pending hold timer not cleared by a reset or a
-       FIFO clear
-     - A hold started before a clear ends within 16 cycles, and the
-       handshake keeps the scheduler from issuing for about that long, so
-       the stale end meets no pending flag. The margin is a few cycles and
-       has not been measured.
-   * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1
+       FIFO clear (top, survivor 26, in ``u_channel1``)
+     - A hold started before a clear ends at most 16 cycles after the last
+       departure, which comes while the crossing still runs, and the
+       scheduler issues nothing until the handshake after the reset has run,
+       so the stale end meets no pending flag. ``make hold-margin`` on
+       commit 678903d counted 428 stale ends over the twelve runs. The
+       nearest came 3 cycles before the next issue and 4 cycles before the
+       next issue to its own bank, and none met a pending flag (402, 4 and
+       4 cycles in Verilator with the same probe). The departure tries that
+       end ``reset_cache`` and ``reset_channel`` brought the margin to its
+       own bank from 6 to 4 cycles and from 24 to 6 cycles in Verilator. The
+       3 cycles to an issue to another bank came in ``random`` with seed 3,
+       whose draws differ between the simulators. No legal input
+       shortens the handshake, so no test of the specified behaviour kills
+       this mutant. A copy of the RTL with this fault and the changes of
+       survivors 93 and 106 below fails ``reset_channel`` in both simulators
+       (``line ... starts 5.000 ns after the last line to it``), where the
+       stale end came 2 cycles after the issue to its bank.
+   * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1 (top, survivor 109)
      - The first visit after a cache reset writes channel 0 one cycle early
        with a gain of 0, which only clamps the reset rate again. The value
        can differ only when a configuration push lands at the release, and
        then for one cycle, which the 8-cycle bound of the rate allows.
    * - ``wbs_desc_table``: allocation of entry 23 taken as made in every
-       cycle in which it is the lowest free entry (age bit against entry 9)
-     - The bit is set again by the real allocation of entry 23, and while
-       entry 23 is free no order that uses it is read.
+       cycle in which it is the lowest free entry (age bit against entry 9,
+       partition, survivor 27)
+     - Entry 23 is the lowest free entry while it is valid only in the cycle
+       after its allocation, where the bit is already set, because requests
+       come at most every second cycle. In every other such cycle entry 23
+       is free and never eligible, so no order that uses the bit is read,
+       and its next allocation sets the bit as the RTL does. The change
+       cannot be seen at the ports. The check's proof did not end within its
+       time.
    * - ``wbs_desc_table``: request inverted in the address load of entry 33
      - Now caught by ``credits``, in its tries with a full channel. The
        lowest free entry is a register, so it still names entry 33 in the
@@ -541,12 +582,26 @@ still crossing (``wbs_regfile``).
        in the four-state simulator, where the random draws fall in another
        order. The figures above were not run again with this test.
    * - ``wbs_fifo_reset``: DONE not restarted by ``hack`` still high
-     - The cache side returns to RUN before the channel side has dropped
-       ``hack``, but the channel side reads only after it has seen ``creq``
-       low, so no pointer is used early.
+       (partition, survivor 93)
+     - DONE ends three cycles after it is entered, where the RTL waits for
+       three cycles of ``hack`` at 0, so the crossing runs sooner by the
+       time that ``hack`` takes to fall and cross back after ``creq`` has
+       fallen. The channel side still reads only after it has seen ``creq``
+       low and has cleared its pointers before that, so no pointer is used
+       early, and the Interface specification gives the handshake no fixed
+       length. The wait guards against the synchronizers of ``hack`` and of
+       the channel reset state resolving a cycle apart. They have the same
+       depth, so an RTL simulation never shows that, and no test of the
+       specified behaviour kills this mutant.
    * - ``wbs_fifo_reset``: CLEARED left after one cycle instead of four
-     - Both pointer synchronizers settle within the handshake's own round
-       trip, so no run can see it.
+       (partition, survivor 106)
+     - ``creq`` falls three cycles sooner. The write pointer is cleared at
+       the edge that enters CLEARED and the read pointer at the edge at which
+       ``hack`` rises, and in simulation each crosses its synchronizer in two
+       edges, ahead of ``creq``, so no run sees a stale pointer. The four
+       cycles guard against a synchronizer taking a Gray pointer in the
+       middle of its jump to 0, which RTL simulation does not model, so no
+       test of the specified behaviour kills this mutant.
 
 Two earlier survivors were answered with tests: the scan clock multiplexer
 (scan mode with ``scan_clk`` held, in ``apb_regs``) and a data bit of the
