@@ -92,6 +92,7 @@ both levels.
 |---|---|
 | `make bench` | every testbench run in the simulator (`make bench-verilator` in Verilator) |
 | `make xcheck` | four-state run: no control output unknown after reset |
+| `make hold-margin` | every testbench run with a probe of the scheduler's pending hold timer: margin of a hold left over from before a clear |
 | `make model` | the Murphi models of the ordering rules and the reset handshake (outside CI) |
 | `make synth-channel`, `make synth-top` | synthesis of each level at the slow corner |
 | `make place-channel`, `make place-top` | floorplan, power grid, scan flop swap and placement |
