@@ -677,7 +677,9 @@ Reset of one domain
        before the reset but whose departure the cache side had not seen is
        sent a second time with the same data. A line cut between its beats by
        the reset is sent again whole, and the controller must discard the cut
-       beat. Intake and lookup go on, and the other channels are not affected.
+       beat. Latency reports that arrive during the reset, or before the
+       handshake after it has ended, may be lost. Intake and lookup go on,
+       and the other channels are not affected.
    * - ``apb_rst_n``
      - The configuration registers return to their reset values, and the
        push after the reset gives the working copies those values too. An

@@ -648,6 +648,13 @@ Not covered
   to REQ on the channel reset state, which masks each of them.
 * Latency reports closer than 16 ``ch_clk`` cycles, which may be dropped, and
   controller reads that make a bank busy without a line.
+* Latency reports around a channel reset. The cache side takes a report only
+  while the crossing runs, so a report that reaches it during a channel
+  reset, or before the handshake after that reset has ended, is dropped.
+  The Interface specification, section Resets, first named only the cache
+  reset as losing reports. This was found by reading the status crossing
+  against the specification, after the bench had passed, and the
+  ``ch_rst_nK`` row now says so too. No run sends a report in that window.
 * Counter wrap-around and ``apb_pprot``, which is driven at random but has no
   effect to check.
 
