@@ -103,15 +103,24 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 .PHONY: signoff handoff
 
+# A level counts only with the verdict SIGNOFF PASS; the command also exits 0 on SIGNOFF OPEN.
 signoff:
 	@failed=""; \
+	verdict() { grep -q '^SIGNOFF PASS' $$1 || failed="$$failed not-passed-$$2"; }; \
+	mkdir -p $(BUILD_DIR); \
 	$(MAKE) --no-print-directory -k backend-channel || failed="$$failed backend-channel"; \
-	signoff run signoff/wbs_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff-wbs_channel"; \
+	signoff run signoff/wbs_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff_wbs_channel.out 2>&1 \
+	  || failed="$$failed signoff-wbs_channel"; \
+	cat $(BUILD_DIR)/signoff_wbs_channel.out; \
+	verdict $(BUILD_DIR)/signoff_wbs_channel.out wbs_channel; \
 	$(MAKE) --no-print-directory -k backend-top || failed="$$failed backend-top"; \
-	signoff run signoff/wbs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff-wbs_top"; \
+	signoff run signoff/wbs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff_wbs_top.out 2>&1 \
+	  || failed="$$failed signoff-wbs_top"; \
+	cat $(BUILD_DIR)/signoff_wbs_top.out; \
+	verdict $(BUILD_DIR)/signoff_wbs_top.out wbs_top; \
 	$(MAKE) --no-print-directory -k checks-top xcheck || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels pass and every own check passes"
+	echo "signoff: both levels give SIGNOFF PASS and every own check passes"
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, constraints and the hold-buffer share
 HANDOFF_DIR := $(BUILD_DIR)/handoff
