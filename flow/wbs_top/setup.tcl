@@ -119,7 +119,7 @@ set modes {func shift}
 # the way from the pin to a sink and the SLVT cells are 16 to 17% faster.
 # The gates, muxes and delay buffers are SLVT too, so that every clock path
 # scales alike from SS to FF and shift-mode hold between the trees holds.
-# A BUFx6f took 115 ps to drive the four read clock pins of a channel.
+# A BUFx6f took about 120 ps to drive the four read clock pins of a channel.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 110.0
 set trunk_rise 1.35
