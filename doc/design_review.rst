@@ -106,8 +106,9 @@ Design specification and the Interface specification.
        estimated on that layer, port registers of each interface within 5% of
        the period of their mean.
      - partition clock-tree run; top clock-tree run with insertion to every
-       sink (runs r08 and r09), 650.8 ps at SS after routing, over the limit
-       and open
+       sink (runs r08 and r09), 650.8 ps at SS after routing in run r09,
+       over the limit; 579.5 ps at SS on the routed top of run r15, with
+       every top clock cell in SLVT, within the limit
    * - S1
      - A flush copy of a line waits for credit while a newer demand copy of
        the same line is accepted, and demand priority sends the newer copy
@@ -276,9 +277,11 @@ the plan and the changed specification only.
        strip: about 374 ps in the top's trunk and tree against 330, and 21 ps
        of margin left against 595 ps.
      - medium
-     - Open: to be settled at the first clock tree of the top (stronger
-       trunk, partition pins toward their pair, or a lower partition target).
-     - top clock-tree run
+     - Every clock cell of the top is SLVT, and the macros' read clocks
+       hang ahead of the register trees' delay buffers. The partition pins
+       are reached at 346.0 to 358.3 ps, over the plan's 330 ps, and the
+       latest sink at 579.5 ps, within 595 ps.
+     - top clock report on the routed top of run r15
    * - C6
      - A buffer pair's 51 um region cannot hold its staging, write-data and
        lookup registers (about 2,450 um2 against 1,260 um2 beside the macros).

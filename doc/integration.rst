@@ -83,9 +83,10 @@ Clocks
      - the test controller, used in shift mode only
 
 The functional clocks are asynchronous to each other, and the block needs no
-phase relation between them. ``cache_clk`` reaches the partition flip-flops
-at most 595 ps after the block's pin (about 530 ps expected), with at most
-100 ps of skew through the hierarchy. The chip's tree must balance the
+phase relation between them. ``cache_clk`` reaches every flip-flop and
+macro clock pin at most 595 ps after the block's pin, with at most 100 ps of
+skew through the hierarchy. On the routed block at SS the sinks are reached
+496.2 to 579.5 ps after the pin, a skew of 83.3 ps (run r15). The chip's tree must balance the
 block's ``cache_clk`` pin against that insertion delay. Each ``ch_clkK`` is
 used only beneath its partition and needs no balancing against the other
 channels. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.

@@ -661,6 +661,20 @@ registers end more than 2.5% of the period after the mean of the clock's
 registers is made an ``ICGx3``, and the buffer that drives it a ``BUFx12f``. Each ``ch_clkK`` enters beneath its partition and passes only its
 mux in the south band, and ``apb_clk`` stays at the west end.
 
+Every clock cell of the top is SLVT: the trunk and H-tree buffers, the
+tree builder's buffers, the clock gates, the clock muxes, the delay buffers
+that balance the branches and the drivers of the macros' clock pins. At SS
+cell delay is most of the way from the pin to a sink, and an SLVT buffer has
+16 to 17% less delay than the LVT one at the same slew and load. Because
+the gates, muxes and delay buffers are SLVT as well, every clock path of the
+top scales alike from SS to FF, so the balance of the trees at SS, which
+keeps shift-mode hold between them, still holds at FF. The four read clock
+pins of a channel's macros are driven by a ``BUFx12f`` that hangs on the
+register tap's own output, ahead of the delay buffers of the tap's tree,
+with delay buffers of its own in front of it. The branches behind the
+staging's clock gates end last, and every other branch, the partitions'
+registers by their Liberty among them, is delayed at its root to their mean.
+
 Power grid
 ----------
 

@@ -27,6 +27,8 @@ r13   wbs_top     sign-off, open      +12.7      0            +3.3          0   
 r14   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r14   wbs_top     sign-off, open      +12.7      0            +3.3          0          0 / 0     11,591
 r14   wbs_top     SLVT clock, fails   -6.2       n/r          +20.2 (TT)    15 / 9     0 / n/r   n/r
+r15   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
+r15   wbs_top     sign-off, open      +11.3      0            +2.1          0          0 / 0     11,412
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -50,3 +52,8 @@ third r14 row is the SLVT clock trial's second build, which stopped in its
 fast-corner repair when the global route overflowed (most overflowing
 tracks on one edge, horizontal / vertical). Its slack is after the first
 repair at SS and its hold after the second at TT, by the layout tool.
+
+The r15 rows come from ``make signoff`` on a clean checkout into an empty
+build folder, after the top's clock cells were made SLVT and the macros'
+read clocks were moved ahead of the register trees' delay buffers. The
+top's slack counts flip-flop ends, as in r13.

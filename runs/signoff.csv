@@ -22,15 +22,15 @@ wbs_top,bench_demand_link_lines_per_kcycle,495
 wbs_top,bench_flush_link_lines_per_kcycle,211
 wbs_top,bench_intake_lines_per_kcycle,1000
 wbs_top,bench_link_lines_per_kcycle,499
-wbs_top,cell_area_um2,11591.4
+wbs_top,cell_area_um2,11411.8
 wbs_top,core_area_um2,69528.6
 wbs_top,die_area_um2,72640.8
 wbs_top,excepted_endpoints,952
 wbs_top,exceptions,16
-wbs_top,hold_slack_ns,0.003252
+wbs_top,hold_slack_ns,0.002129
 wbs_top,max_delays_ns,11
 wbs_top,period_ns,1.111
 wbs_top,setup_slack_ns,0
 wbs_top,synth_cells,36677
 wbs_top,timed_endpoints,65667
-wbs_top,wire_length_um,1.13331e+06
+wbs_top,wire_length_um,1.13172e+06

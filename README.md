@@ -14,16 +14,17 @@ top logic.
 ![routed top](runs/wbs_top_route.png)
 
 **Status: not signed off.** `make signoff` from a clean checkout of commit
-4d8d9bc (run r14) gives SIGNOFF PASS for the partition `wbs_channel` and
-SIGNOFF OPEN for the top, with the figures of runs r12 and r13. The top's
-whole sign-off passes every check that it judges, among them every setup,
-hold, slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
+806e89d into an empty build folder (run r15) gives SIGNOFF PASS for the
+partition `wbs_channel` and SIGNOFF OPEN for the top. The top's whole
+sign-off passes every check that it judges, among them every setup, hold,
+slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
 crossings, gate-level simulation and mutants. Power and IR drop stay open,
 because the locked limits name a macro that is not built, so the top's verdict
-is SIGNOFF OPEN, not SIGNOFF PASS. The own checks fail only on `cache_clk`
-insertion and skew through the hierarchy, each missed by five attempts
-(`runs/r13_top_signoff.rst`, `runs/r14_clock_threshold.rst`). Every open item
-stands in `signoff/pending`.
+is SIGNOFF OPEN, not SIGNOFF PASS. Every own check passes, `cache_clk`
+insertion (579.5 ps) and skew through the hierarchy (83.3 ps) among them,
+since the top's clock cells were made SLVT and the macros' read clocks moved
+ahead of the register trees' delay buffers (`runs/r15_top_clock.rst`). Every
+open item stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
@@ -33,45 +34,43 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Top figures are from run r13: the top rebuilt from its routed database with
-the layout scripts of commit 407de47, its whole sign-off at commit 9683264 and
-the project's own checks on extracted parasitics of both levels. Partition
-figures are from run r12, `make signoff` from a clean checkout of commit
-5494739. Run r14, `make signoff` from a clean checkout of commit 4d8d9bc,
-repeated every figure of both levels, and a rebuild of both levels from
-synthesis gave the same netlists and GDS, byte for byte. Figures that rest on
-the SRAMs' typical-only timing model are estimates.
+Figures of both levels are from run r15, `make signoff` from a clean
+checkout of commit 806e89d into an empty build folder: the sign-off command
+on each level and the project's own checks on extracted parasitics of both
+levels. The partition's figures equal those of its earlier whole sign-offs
+(r12, r14). Figures that rest on the SRAMs' typical-only timing model are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r12 |
-| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off) | r12 |
-| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r12 |
-| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 5.0 ps `ch_clk` (SS) | r12 |
-| partition insertion delay | <= 350 ps (design target 200) | 177.1 ps `cache_clk`, 138.1 ps `ch_clk` (SS, worst sink) | r12 |
-| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r12 |
-| partition static IR drop | <= 0.5% | passes the sign-off's check | r12 |
-| SLVT share | <= 28% of cells | 0.2% partition, 6.2% top | r13 |
-| plain channels between partitions | <= 12 um | 11.88 um | r13 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +12.7 ps at SS on flip-flops (layout timer on the sign-off's parasitics), output setup +10.4 ps (estimate); lockup latches borrow within their limit | r13 |
-| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +3.3 ps worst, shift at FF (estimate) | r13 |
-| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 43.7 ps at SS, 40.3 at TT, 37.8 at FF | r13 |
-| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r13 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +45.5 / +33.5 / +12.1 ps (estimate) | r13 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | +36.8 / +20.3 / +9.6 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r13 |
-| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r13 |
-| top global route | no overflow | none | r12 |
-| top detailed route | no violations | none; every repair stage routed clean | r13 |
-| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r13 |
-| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r13 |
-| top hold buffers and delay cells | < 10% of cell area | 9.02% at each corner | r13 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 121.5 ps at SS (not met), 84.8 at TT, 71.2 at FF; best 100.3 ps (r09) | r13 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 692.0 ps at SS (not met), partition pins 419.6 to 441.6 ps against the plan's 330; best 607.1 ps on the routed top of a trial whose fast-corner repair did not route (r14) | r13 |
+| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r15 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off) | r15 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r15 |
+| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 5.0 ps `ch_clk` (SS) | r15 |
+| partition insertion delay | <= 350 ps (design target 200) | 177.1 ps `cache_clk`, 138.1 ps `ch_clk` (SS, worst sink) | r15 |
+| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r15 |
+| partition static IR drop | <= 0.5% | passes the sign-off's check | r15 |
+| SLVT share | <= 28% of cells | 0.2% partition, 7.1% top | r15 |
+| plain channels between partitions | <= 12 um | 11.88 um | r15 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +11.3 ps at SS on flip-flops (layout timer on the sign-off's parasitics), output setup +46.7 ps (estimate); lockup latches borrow within their limit | r15 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +2.1 ps worst, shift at FF (estimate) | r15 |
+| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 33.5 ps at SS, 29.1 at TT, 28.4 at FF | r15 |
+| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r15 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +55.8 / +30.6 / +13.1 ps (estimate) | r15 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | +36.8 / +20.3 / +9.6 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r15 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r15 |
+| top global route | no overflow | none | r15 |
+| top detailed route | no violations | none after the last repair stage (3 left by the first route and the first repair, cleared by the second) | r15 |
+| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r15 |
+| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r15 |
+| top hold buffers and delay cells | < 10% of cell area | 8.22% at each corner | r15 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 83.3 ps at SS, 67.9 at TT, 63.7 at FF | r15 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 579.5 ps at SS to the latest sink; partition pins at 346.0 to 358.3 ps against the plan's 330 | r15 |
 | outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r12, r13 |
+| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r15 |
 
 ## Documents
 
