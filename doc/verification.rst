@@ -780,7 +780,10 @@ On the routed top of run r09 every own check ran (``make checks-top``). The
 scan shift simulation passed all 16 chains, longest 2,996 flops, with no
 error. The clock report at TT and FF, the floorplan and SLVT reports and the
 hold-buffer share passed; flat timing and the clock report at SS missed, and
-their figures stand in ``signoff/pending``.
+their figures stand in ``signoff/pending``. On the routed top of run r15,
+from a clean checkout, every own check passed, flat timing at every corner
+in both modes and the clock report at SS among them (``cache_clk`` at
+579.5 ps to the latest sink, 83.3 ps of skew through the hierarchy).
 
 The scan shift testbench of the top reads only the flop count in each
 chain's header line, not the element lines, and compares the last
