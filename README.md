@@ -100,7 +100,7 @@ both levels.
 | `make backend-channel` | partition scan, clock trees, hold repair, routing, GDS, timing views per corner, and its own checks |
 | `make backend-top` | the same for the top, on the partition's views |
 | `make checks-top` | own checks across both levels: flat timing, clock report, utilization and channels, SLVT share, hold-buffer share, scan shift |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks; fails if any step fails |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks; fails unless every step passes and each level's verdict is SIGNOFF PASS, so it fails while the top is SIGNOFF OPEN |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and constraints of both levels, in `build/handoff` |
 | `make pictures` | the small layout pictures of `runs/` |
 
