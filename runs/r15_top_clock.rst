@@ -156,6 +156,11 @@ Not run
 -------
 
 The two trials reached no sign-off. The fifth attempt's overflow was not
-reproduced, so its cause is still unknown. The top's hand-off views were
-built by the flow but ``make handoff`` was not run. No layout picture of
-the trials was drawn; the routed picture in ``runs/`` is that of r15.
+reproduced, so its cause is still unknown. No layout picture of the trials
+was drawn, and the routed picture in ``runs/`` is that of r15.
+
+After the run, a comment in the top's setup file changed (commit a440558),
+so ``make backend-top`` rebuilt the top from its floorplan in the working
+checkout. Its final netlist and GDS have the same SHA-256 sums as those of
+r15, and ``make handoff`` then wrote the hand-off views of both levels. The
+sign-off was not run again.
