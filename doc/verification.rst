@@ -484,15 +484,13 @@ All twelve runs pass in Verilator and in the four-state simulator on the RTL
 with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
 
-The figures below come from the sign-off coverage and mutant checks, run on
-both configurations with the full bench. Lines and branches are those of the
-top's check on commit 7960cb2 and of the partition's whole sign-off of run
-r09, with the extended ``credits`` run, and were not run again with the
-departure tries. The mutant figures are from the design, bench and mutant
-checks of both configurations on commit 678903d, which drew the same mutants
-and gave the same verdicts as the same checks on commit cacea8a, before the
-departure tries were added. Lines and branches count every module once. The
-partition's figures are those of ``u_channel0`` in the top-level bench.
+The figures below come from the sign-off coverage and mutant checks of both
+levels' whole sign-offs in run r15 (commit 806e89d), with the full bench and
+its departure tries. They equal the figures of the earlier runs, and the
+mutants drawn and their verdicts are those of the same checks on commit
+cacea8a, before the departure tries were added. Lines and branches count
+every module once. The partition's figures are those of ``u_channel0`` in
+the top-level bench.
 
 .. list-table::
    :header-rows: 1
