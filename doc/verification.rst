@@ -465,7 +465,7 @@ fails. ``make xcheck`` runs the reset check. The simulator and its options
 are set in ``tools/sim.mk``. The bench writes no files and uses no
 hierarchical reference into ``dut``, so the sign-off command can run it on
 the RTL and on netlists. All twelve runs together took 5.2 s in the
-sign-off's bench check on commit 678903d (Verilator) and 6.9 s in the
+sign-off's bench check on commit d657937 (Verilator) and 6.9 s in the
 four-state simulator on one thread, not counting the builds. The longest
 runs were ``reset_channel`` (0.9 s, 17 us simulated) and ``credits``
 (0.9 s).
@@ -536,7 +536,7 @@ still crossing (``wbs_regfile``).
        departure, which comes while the crossing still runs, and the
        scheduler issues nothing until the handshake after the reset has run,
        so the stale end meets no pending flag. ``make hold-margin`` on
-       commit 678903d counted 428 stale ends over the twelve runs. The
+       commit d657937 counted 428 stale ends over the twelve runs. The
        nearest came 3 cycles before the next issue and 4 cycles before the
        next issue to its own bank, and none met a pending flag (402, 4 and
        4 cycles in Verilator with the same probe). The departure tries that
