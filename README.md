@@ -23,8 +23,9 @@ because the locked limits name a macro that is not built, so the top's verdict
 is SIGNOFF OPEN, not SIGNOFF PASS. Every own check passes, `cache_clk`
 insertion (579.5 ps) and skew through the hierarchy (83.3 ps) among them,
 since the top's clock cells were made SLVT and the macros' read clocks moved
-ahead of the register trees' delay buffers (`runs/r15_top_clock.rst`). Every
-open item stands in `signoff/pending`.
+ahead of the register trees' delay buffers (`runs/r15_top_clock.rst`). The
+outline is still 5.03 to 1 against the specification's 6 to 1, missed by
+three outlines. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
