@@ -1,6 +1,6 @@
 GATESIM_THREADS ?= 4
 GATESIM_TIMEOUT ?= 900
-# the top's sixteen chains of about 3,000 flops took 47 minutes at 4 threads
+# the top's sixteen chains of about 3,000 flops took from 3.5 to 47 minutes at 4 threads, by machine
 GATESIM_TOP_TIMEOUT ?= 5400
 
 .PHONY: scan-shift-channel
