@@ -17,6 +17,8 @@ include tools/tools.mk
 -include model/model.mk
 include flow/wbs_channel/backend.mk
 include flow/wbs_top/wbs_top.mk
+include tests/cases.mk
+include tools/cases.mk
 
 .PHONY: synth-channel synth-top floorplan-channel place-channel ci-flow equivalence-channel \
         early-channel early-top check-floorplan FORCE
@@ -81,6 +83,10 @@ check-floorplan: $(CHANNEL_DIR)/place.odb
 	  status=$$?; grep -h -e '^MISS' -e '^check_floorplan' -e 'Error' $(CHANNEL_DIR)/check_$$stage.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# bad inputs of the own checks, each of which must fail its check
+check-cases: cases-layout cases-sim
+.PHONY: check-cases
 
 early-channel: $(CHANNEL_DIR)/place.odb
 	signoff run signoff/wbs_channel.toml --early $(CHANNEL_DIR)/place.def

@@ -660,78 +660,97 @@ Own checks
 ----------
 
 These scripts cover the targets that the sign-off command does not
-measure. Each was run once on a damaged copy of its input, and the table
-gives the damage and the message that made it fail. A script that cannot
-read an input, meets a line it cannot parse or is stopped by its time limit
-exits with an error, which the Makefile treats as a failure.
+measure. Each one fails on a damaged copy of its input, and the table gives
+the damage and the message that made it fail. A script that cannot read an
+input, meets a line it cannot parse or is stopped by its time limit exits
+with an error, which the Makefile treats as a failure.
+
+Every damage is kept in ``tests/cases/`` as a case named in the table, either
+a patch of a committed file or a short script that damages a copy of a build
+result, and ``make check-cases`` runs them all on the current build. A case
+counts only when its check exits with status 1 and prints the expected line.
+A pass, a time-out, a crash, a missing input or a damage that cannot be made
+fails the case. Continuous integration runs the floorplan check's case on
+the partition that its own flow placed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 28 26
+   :widths: 20 24 30 26
 
    * - script
      - measures
-     - bad input
+     - bad input (case)
      - message
    * - ``scripts/clock_report.tcl``
      - skew, insertion delay and sink slew per domain in the partition
-     - routed partition with a constraint file whose ``ch_clk`` is renamed
+     - routed partition with a constraint file whose ``ch_clk`` clock is
+       renamed (``clock_report_renamed_ch_clk``)
      - ``MISS ch_clk is no clock of the constraints``
    * - ``scripts/clock_report_top.tcl``
      - ``cache_clk`` skew and insertion from the top pin, across both levels
-     - the top after hold repair, with placement estimates (not damaged, it
-       misses on its own)
-     - ``MISS cache_clk skew through the hierarchy 178.6 ps over 100.0`` and
-       ``MISS cache_clk insertion 684.6 ps over the limit of 595.0``
+     - routed top with the first trunk repeater after the clock mux
+       (``cache_clk_trunk0``) made a BUFx2 (``clock_report_top_weak_trunk_root``)
+     - ``MISS cache_clk insertion 636.2 ps over the limit of 595.0``
    * - ``scripts/hold_share.tcl``
      - hold buffers and delay cells over cell area, per corner
      - routed partition with one buffer named as the hold repair names its
-       own but missing from the record, and a copy with 6,000 delay cells
-       added
+       own but missing from the record (``hold_share_unrecorded_buffer``),
+       and a copy with 6,000 delay cells added (``hold_share_delay_cells``)
      - ``hold99999 is not in .../final.cells`` and
        ``hold_share: 3 corners over the limit`` (11.90%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells over all cells of a level
-     - routed partition with every second cell swapped to SLVT
-     - ``slvt_share: wbs_channel, 1 misses`` (50.1% against 28.0%)
+     - routed partition with every second cell that is not marked
+       dont_touch made SLVT (``slvt_every_second``)
+     - ``slvt_share: wbs_channel, 1 misses`` (49.4% against 28.0%)
    * - ``scripts/floorplan_report.tcl``
      - utilization and the width of every plain channel
      - the top with ``u_channel2`` moved 2.16 um east
+       (``floorplan_channel2_east``)
      - ``MISS plain channel 14.040 um between u_channel1 and u_channel2,
        over 12.0``
    * - ``scripts/flat_timing.tcl``
      - setup and hold of both levels linked flat, per mode and path group
-     - the top with parasitics estimated under the functional constraints,
-       which leave the scan clock and scan enable trees without wires
-     - ``flat: 706 loaded drivers in func without parasitics``
+     - the top's SS parasitics without the 626 nets of the scan enable tree
+       (``flat_timing_scan_enable_unextracted``)
+     - ``flat: 626 loaded drivers in func without parasitics``
    * - ``scripts/check_floorplan.tcl``
      - settings, keep-out, utilization, pin sides and layers, scan flops
      - partition floorplan with ``ch_valid`` moved to the north edge
+       (``check_floorplan_ch_valid_north``)
      - ``MISS port ch_valid is on the north edge, not south``
    * - scan shift of the partition
      - every chain shifts a random stream from ``scan_in`` to ``scan_out``
-     - routed partition netlist with one scan input tied to 0
+     - routed partition netlist with ``scan_in[6]`` tied to 0
+       (``scan_shift_channel_scan_in_tied``)
      - ``chain 6 cycle 532: scan_out 1, expected 0`` and ``BENCH FAIL``
    * - scan shift of the top
      - the same through the 16 chains of the routed top and its partitions
-     - chain record with chain 0 one flop short (its last top flop ahead of
-       the lockup latch taken out, and its count 885 made 884)
+     - chain record with chain 0 one flop short, its last top flop ahead of
+       the lockup latch taken out and its count 885 made 884
+       (``scan_shift_top_chain_short``)
      - ``chain 0 cycle 2992: scan_out 1, expected 0``, ``42 errors`` and
-       ``BENCH FAIL`` (7 minutes at 4 threads, r10 layout)
+       ``BENCH FAIL`` (3.5 minutes at 4 threads)
    * - ``tb/wbs_reset_xcheck_tb.sv`` (``make xcheck``)
      - no control output of the top unknown once the resets have acted
      - RTL with the reset taken off the ``ch_first`` register of the link,
-       which keeps its next-state logic
+       which keeps its next-state logic (``xcheck_ch_first_no_reset``)
      - ``BENCH FAIL unknown control output at 71.304 ns: ready 000 rsp 000
        ch_valid 0000 ch_first xxxx pready 0 pslverr 0 scan_out 0000`` and
        ``BENCH FAIL 457 cycles with an unknown control output``
 
 The reset check sees only unknown values. A second copy, with the reset
-taken off ``lkp_ready`` alone, passed it, because that register loads
+taken off ``lkp_ready`` alone, passes it, because that register loads
 ``!accept`` in reset and reads 1 there, not X. The bench catches that fault
-instead (``reset_cache``: ``BENCH FAIL ready 001 during cache reset``), so a
-register without reset that reaches a known but wrong value in reset is left
-to the bench.
+instead (case ``bench_reset_cache_lkp_ready_no_reset``, run ``reset_cache``:
+``BENCH FAIL ready 001 during cache reset``), so a register without reset
+that reaches a known but wrong value in reset is left to the bench.
+
+Before the cases were kept, the top clock report was seen to fail only on
+the top after hold repair with placement estimates, which missed on its own
+(``MISS cache_clk insertion 684.6 ps over the limit of 595.0``), and flat
+timing on the top with parasitics estimated under the functional
+constraints (``flat: 706 loaded drivers in func without parasitics``).
 
 Three faults were found in the scripts and mended. ``hold_share.tcl``
 trusted the record alone, so a hold buffer that the record missed was not

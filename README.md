@@ -84,9 +84,10 @@ are in `runs/`.
 ## Building and testing
 
 The test command is `bash .ci/run`: the sign-off command's function checks
-(lock, design, testbench, coverage and mutants), the partition's synthesis and flow
-through placement with its constraint and supply checks, the equivalence proof of the placed partition, the floorplan check, and the early sign-off of
-both levels.
+of both levels (lock, design, testbench, coverage and mutants), the partition's
+synthesis and flow through placement with its constraint and supply checks,
+the equivalence proof of the placed partition, the floorplan check and its bad
+input, and the early sign-off of both levels.
 
 | target | what it does |
 |---|---|
@@ -102,6 +103,7 @@ both levels.
 | `make backend-top` | the same for the top, on the partition's views |
 | `make checks-top` | own checks across both levels: flat timing, clock report, utilization and channels, SLVT share, hold-buffer share, scan shift |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks; fails unless every step passes and each level's verdict is SIGNOFF PASS, so it fails while the top is SIGNOFF OPEN |
+| `make check-cases` | the bad inputs of `tests/cases/`, each of which must fail its own check with the expected message |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and constraints of both levels, in `build/handoff` |
 | `make pictures` | the small layout pictures of `runs/` |
 
