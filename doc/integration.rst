@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Reedling-WBS is placed twice on the processor, once for each group of four
-DDR5 channels. Each copy is a strip of 604.6 by 109.4 um (the placed top of run r05)
+DDR5 channels. Each copy is a strip of 604.6 by 120.2 um (the routed top of run r15)
 between the cache slice row to the north and the memory controller row to the
 south, with its four partitions each above the controller of its channel. The ports and their
 protocols are given in the Interface specification, and the floorplan in the
@@ -14,7 +14,7 @@ Placement
 Both copies are placed in R0, so that the north pins keep the cache's order
 and channel K of a copy lies beneath its partition K. The abstract is
 written for that orientation only. The partitions occupy these spans,
-measured from the west edge of the strip (run r05):
+measured from the west edge of the strip (unchanged from run r05 to run r15):
 
 .. list-table::
    :header-rows: 1

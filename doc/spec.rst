@@ -534,10 +534,11 @@ its own cells, and the M6 straps and the via stacks of the M5 straps take
 tracks. The share was measured on the global route of the placed top. At 75%
 the router was asked for 17% more than it had at the busiest cut, and at 64%
 for 2% more. After scan, the clock trees and repair, 2,044 nets crossed the
-strip's centre against the 2,090 tracks of a 31 um band, so the band is sized
-for half its tracks. The 993 nets then need 993 / 29.3 = 34 um, and the
-``cache_clk`` trunk (double width on M6) and its repeater rows bring the band
-to 38 um (141 rows). The placement target density of the top is 0.55, because
+strip's centre against the 2,090 tracks of a 31 um band, so the band was
+sized for half its tracks (38.1 um). The detailed router then left 1,184
+violations at the band's centre, so it is sized for 45%. The 993 nets then
+need 993 / (0.45 x 58.6) = 37.7 um, and the ``cache_clk`` trunk (double width
+on M6) and its repeater rows bring the band to 41.9 um (155 rows). The placement target density of the top is 0.55, because
 the intake's cells at 0.60 left a few columns of the band's centre short of
 tracks.
 
@@ -588,9 +589,15 @@ strip is therefore about 530 by 88 um (6.0 to 1).
 
 The first synthesis changed these figures. The partition is 118 by 72 um,
 because a 2x2 block of ``fakeregfile_128x64`` is 67 um high, and the buffer
-pair is 51 um wide. The strip is 604.6 by 109.4 um (5.5 to 1). A 6 to 1
-strip of this width would leave 23 um for the band, which cannot carry the
-993 nets.
+pair is 51 um wide. With the band at 41.9 um the strip is 604.6 by 120.2 um
+(5.03 to 1), which misses the 6 to 1 of the requirement. A 6 to 1 strip of
+this width would leave 23 um for the band, which cannot carry the 993 nets.
+A 6 to 1 strip made longer instead, with partitions of 136 by 62 um in a
+strip of 676.3 by 110.7 um, lengthens the ``cache_clk`` trunk. At the tree
+stage its latest register came 42 ps later than in the shorter strip, more
+than the 15.5 ps that the routed top leaves under the 595 ps limit, and the
+partitions' buffer edges, now lower than their 67 um macro blocks, did not
+route (run r16).
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top

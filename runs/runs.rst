@@ -29,6 +29,8 @@ r14   wbs_top     sign-off, open      +12.7      0            +3.3          0   
 r14   wbs_top     SLVT clock, fails   -6.2       n/r          +20.2 (TT)    15 / 9     0 / n/r   n/r
 r15   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r15   wbs_top     sign-off, open      +11.3      0            +2.1          0          0 / 0     11,412
+r16   wbs_channel GDS, 0.45 aspect    +37.1      0            +10.2 (FF)    0          0         n/r
+r16   wbs_top     detailed route      -562.7     -13,454.0    +10.5 (FF)    0          3,575     n/r
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -57,3 +59,9 @@ The r15 rows come from ``make signoff`` on a clean checkout into an empty
 build folder, after the top's clock cells were made SLVT and the macros'
 read clocks were moved ahead of the register trees' delay buffers. The
 top's slack counts flip-flop ends, as in r13.
+
+The r16 rows are the longer 6 to 1 strip (676.3 by 110.7 um), by the flow's
+own reports: the partition after routing, and the top after global route,
+whose detailed route left 3,575 violations and whose first repair stage
+stopped. Neither level's sign-off was run on it, and nothing of it was
+merged.

@@ -25,7 +25,9 @@ insertion (579.5 ps) and skew through the hierarchy (83.3 ps) among them,
 since the top's clock cells were made SLVT and the macros' read clocks moved
 ahead of the register trees' delay buffers (`runs/r15_top_clock.rst`). The
 outline is still 5.03 to 1 against the specification's 6 to 1, missed by
-three outlines. Every open item stands in `signoff/pending`.
+four outlines. The fourth, a longer strip at 6.11 to 1, took `cache_clk` about
+42 ps later to its latest register and did not route
+(`runs/r16_wide_strip.rst`). Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. One change has been
 made since, with its reason from the top's sign-off report: the partitions'
@@ -67,7 +69,7 @@ estimates.
 | top hold buffers and delay cells | < 10% of cell area | 8.22% at each corner | r15 |
 | `cache_clk` skew through the hierarchy | <= 100 ps | 83.3 ps at SS, 67.9 at TT, 63.7 at FF | r15 |
 | `cache_clk` insertion from the top pin | <= 595 ps | 579.5 ps at SS to the latest sink; partition pins at 346.0 to 358.3 ps against the plan's 330 | r15 |
-| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met) | r10 |
+| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met; 676.3 x 110.7 um at 6.11:1 in r16 did not route) | r10, r16 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
