@@ -31,6 +31,8 @@ r15   wbs_channel whole sign-off      +85.6      0            +7.8          0   
 r15   wbs_top     sign-off, open      +11.3      0            +2.1          0          0 / 0     11,412
 r16   wbs_channel GDS, 0.45 aspect    +37.1      0            +10.2 (FF)    0          0         n/r
 r16   wbs_top     detailed route      -562.7     -13,454.0    +10.5 (FF)    0          3,575     n/r
+r17   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
+r17   wbs_top     sign-off, open      +11.3      0            +2.1          0          0 / 0     11,412
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -65,3 +67,6 @@ own reports: the partition after routing, and the top after global route,
 whose detailed route left 3,575 violations and whose first repair stage
 stopped. Neither level's sign-off was run on it, and nothing of it was
 merged.
+
+The r17 rows repeat ``make signoff`` on a clean checkout of the landed
+commit, with the same netlists, GDS and figures as r15.

@@ -14,8 +14,9 @@ top logic.
 ![routed top](runs/wbs_top_route.png)
 
 **Status: not signed off.** `make signoff` from a clean checkout of commit
-806e89d into an empty build folder (run r15) gives SIGNOFF PASS for the
-partition `wbs_channel` and SIGNOFF OPEN for the top. The top's whole
+38e5a17 into an empty build folder (run r17, which repeats run r15 with the
+same netlists and GDS) gives SIGNOFF PASS for the partition `wbs_channel`
+and SIGNOFF OPEN for the top. The top's whole
 sign-off passes every check that it judges, among them every setup, hold,
 slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
 crossings, gate-level simulation and mutants. Power and IR drop stay open,
@@ -40,8 +41,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Figures of both levels are from run r15, `make signoff` from a clean
 checkout of commit 806e89d into an empty build folder: the sign-off command
 on each level and the project's own checks on extracted parasitics of both
-levels. The partition's figures equal those of its earlier whole sign-offs
-(r12, r14). Figures that rest on the SRAMs' typical-only timing model are
+levels. Run r17, the same target on commit 38e5a17, built the same
+netlists and GDS and gave the same figures. The partition's figures equal
+those of its earlier whole sign-offs (r12, r14). Figures that rest on the SRAMs' typical-only timing model are
 estimates.
 
 | target (specification) | limit | measured | run |
