@@ -7,7 +7,7 @@ RTL_FILES ?= rtl/wbs_pkg.sv $(filter-out rtl/wbs_pkg.sv,$(sort $(wildcard rtl/*.
 CHANNEL_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/wbs_channel.json'))['files']))")
 CHANNEL_SDC ?= constraints/wbs_channel.func.sdc
 TOP_SDC ?= constraints/wbs_top.func.sdc
-TOP_MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
+TOP_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 CHANNEL_DIR := $(BUILD_DIR)/wbs_channel
 TOP_DIR := $(BUILD_DIR)/wbs_top

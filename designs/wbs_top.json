@@ -130,7 +130,7 @@
  "spec": "doc/interface.rst",
  "model": "tb/wbs_ref_model.sv",
  "macros": [
-  "fakeregfile_128x64",
+  "fakeregfile_64x64",
   "wbs_channel"
  ],
  "platform": "asap7",

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Reedling-WBS is placed twice on the processor, once for each group of four
-DDR5 channels. Each copy is a strip of 604.6 by 120.2 um (the routed top of run r15)
+DDR5 channels. Each copy is a strip of 596.8 by 118.8 um (the routed top of run r18)
 between the cache slice row to the north and the memory controller row to the
 south, with its four partitions each above the controller of its channel. The ports and their
 protocols are given in the Interface specification, and the floorplan in the
@@ -14,7 +14,7 @@ Placement
 Both copies are placed in R0, so that the north pins keep the cache's order
 and channel K of a copy lies beneath its partition K. The abstract is
 written for that orientation only. The partitions occupy these spans,
-measured from the west edge of the strip (unchanged from run r05 to run r15):
+measured from the west edge of the strip (run r18):
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +24,16 @@ measured from the west edge of the strip (unchanged from run r05 to run r15):
      - span (um)
      - south edge pins
    * - ``u_channel0``
-     - 16.4 to 134.5
+     - 16.4 to 132.6
      - ``ch0_``, ``ch_clk0``, ``ch_rst_n0``
    * - ``u_channel1``
-     - 185.4 to 303.5
+     - 183.4 to 299.6
      - ``ch1_``, ``ch_clk1``, ``ch_rst_n1``
    * - ``u_channel2``
-     - 315.4 to 433.4
+     - 311.5 to 427.7
      - ``ch2_``, ``ch_clk2``, ``ch_rst_n2``
    * - ``u_channel3``
-     - 484.4 to 602.4
+     - 478.4 to 594.6
      - ``ch3_``, ``ch_clk3``, ``ch_rst_n3``
 
 The block routes on M1 to M7, and M8 and M9 carry its power grid.

@@ -24,16 +24,16 @@ The partition is placed with no parameter override.
      - value
      - meaning
    * - ``DESCRIPTORS``
-     - 34
+     - 32
      - descriptors per channel (accepted range 24 to 48)
    * - ``BUF_AW``
-     - 7
-     - buffer address width, 6 at 32 descriptors or fewer
+     - 6
+     - buffer address width, 7 above 32 descriptors
    * - ``DEMAND_RESERVE``
      - 12
      - descriptors of a channel that only demand write-backs may take
    * - ``FLUSH_CAP``
-     - 22
+     - 20
      - descriptors that flush lines may hold in one channel
        (``DESCRIPTORS - DEMAND_RESERVE``)
    * - ``FIFO_BEATS``

@@ -127,10 +127,10 @@ Size and cut
      - in the design
    * - descriptors (and buffer slots)
      - 2
-     - 34
+     - 32
    * - flush cap
      - 1
-     - 22
+     - 20
    * - line addresses
      - 2
      - 2^40

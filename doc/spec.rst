@@ -78,15 +78,22 @@ line register.
 Sizing
 ~~~~~~
 
-``DESCRIPTORS`` is 34 (24 to 48 is accepted). At 32 or fewer, the buffer of a
-channel is four ``fakeregfile_64x64`` macros (64 words of 64 bits, 32 lines).
-Above 32 it is four ``fakeregfile_128x64`` macros, and the buffer address grows
-to 7 bits. The estimates before the first synthesis were 24,000 cells per
-partition and 17,000 at the top, or 113,000 in all. The first synthesis gave
-22,842 partition cells at 32 descriptors, 23,775 at 34 and 24,677 at 36, so
-34 was chosen as nearest 24,000 (run r01). The top came to 33,555 cells, about
-twice its estimate, mostly in flops of the skid buffers, staging and lookup
-data path.
+``DESCRIPTORS`` is 32, the planned size (24 to 48 is accepted). The buffer of
+a channel is then four ``fakeregfile_64x64`` macros (64 words of 64 bits, 32
+lines) with a 6-bit address. Above 32 it would be four ``fakeregfile_128x64``
+macros with a 7-bit address. The estimates before the first synthesis were
+24,000 cells per partition and 17,000 at the top, or 113,000 in all. The first
+synthesis gave 22,842 partition cells at 32 descriptors, 23,775 at 34 and
+24,677 at 36 (run r01), and 34 was used first as nearest 24,000. It was set
+back to 32 (run r18) for two reasons. The specification's power limit rates
+the ``fakeregfile_64x64`` buffer macro, and the sign-off judges the top's power
+and static IR drop only with those macros in the layout (runs r10 to r17).
+A 2x2 block of ``fakeregfile_128x64`` is also 67 um high, against 56 um for
+``fakeregfile_64x64``, and it set the partition height. The cell estimate is
+not a target, and 32 descriptors keep the link at its full rate (Verification
+plan, section Figures). The top came to 33,555 cells at the first synthesis,
+about twice its estimate, mostly in flops of the skid buffers, staging and
+lookup data path.
 
 Flush lines may hold at most ``FLUSH_CAP`` descriptors of a channel, so that
 ``DEMAND_RESERVE`` descriptors stay for demand write-backs whatever the flush
@@ -94,7 +101,7 @@ rate. A descriptor is busy from the request to the free after its line has
 left the link, about 25 ``cache_clk`` cycles (28 ns) when nothing waits. To
 keep the link busy (one line per 2.5 ns) demand lines alone therefore need
 28 / 2.5 = 11.2 descriptors, and ``DEMAND_RESERVE`` is 12. ``FLUSH_CAP`` is
-``DESCRIPTORS - DEMAND_RESERVE``, 22 at 34 descriptors.
+``DESCRIPTORS - DEMAND_RESERVE``, 20 at 32 descriptors.
 
 Data flow and pipelines
 -----------------------
@@ -465,10 +472,10 @@ Partition
 ASAP7 cells are 0.27 um high. A scan flip-flop is about 0.36 um² and a small
 gate about 0.06 um². At an assumed average of 0.145 um² a cell, 24,000 cells
 take about 3,500 um². At the starting utilization of 58% the partition needs
-about 6,000 um², which is about 100 um wide and 60 um high. The height is set
-by the buffer beside it, whose macro column is 56 um high. A 2x2 block of
-``fakeregfile_128x64`` (used above 32 descriptors) is 67 um high and would set
-the partition height instead.
+about 6,000 um², which is about 100 um wide and 60 um high. The buffer beside
+it, whose macro column is 56 um high, must fit within that height. A 2x2 block
+of ``fakeregfile_128x64`` (used above 32 descriptors) is 67 um high and would
+set the partition height instead.
 
 The partition routes on M1 to M6, and the top on M1 to M7. M8 and M9 carry
 power only. The partition's pins are on three edges:
@@ -492,7 +499,10 @@ Buffers
 
 A ``fakeregfile_64x64`` is 8.36 um wide and 28 um high, with every signal pin
 on its west edge on M4 and its supply pins on M4. A channel's four macros form
-a 2x2 block of 16.7 by 56 um, whose pins face its partition. The region
+a 2x2 block whose pins face its partition. A macro's pins lie on the M4
+tracks only when its origin is on the 0.048 um pitch of M4, and 28 um is not,
+so the upper row stands 28.08 um above the lower, the next step on both the
+rows and the M4 pitch. The block is 16.7 by 56.1 um. The region
 between ``u_channel0`` and ``u_channel1`` holds the blocks of channels 0 and 1
 (33.4 um of macros), with the channel between the two columns of each block
 for the pins of the far column, a halo on each side, and the staging logic.
@@ -587,17 +597,16 @@ the north band (26 um), the partitions (60 um) and a south band of seven rows
 (about 2 um) for the top's port buffers of the channel ports, or 88 um. The
 strip is therefore about 530 by 88 um (6.0 to 1).
 
-The first synthesis changed these figures. The partition is 118 by 72 um,
-because a 2x2 block of ``fakeregfile_128x64`` is 67 um high, and the buffer
-pair is 51 um wide. With the band at 41.9 um the strip is 604.6 by 120.2 um
-(5.03 to 1), which misses the 6 to 1 of the requirement. A 6 to 1 strip of
-this width would leave 23 um for the band, which cannot carry the 993 nets.
-A 6 to 1 strip made longer instead, with partitions of 136 by 62 um in a
-strip of 676.3 by 110.7 um, lengthens the ``cache_clk`` trunk. At the tree
-stage its latest register came 42 ps later than in the shorter strip, more
-than the 15.5 ps that the routed top leaves under the 595 ps limit, and the
-partitions' buffer edges, now lower than their 67 um macro blocks, did not
-route (run r16).
+The first synthesis changed these figures. The partition is 116.2 by 70.5 um
+(58% of its cell area at an aspect of 0.6), and the buffer pair is 50.7 um
+wide. With the band at 41.9 um the strip is 596.8 by 118.8 um (5.02 to 1),
+which misses the 6 to 1 of the requirement. A 6 to 1 strip of this length
+would leave 23 um for the band, which cannot carry the 993 nets. For a 6 to
+1 strip with this band, the partitions must be about 132 by 62 um and the
+strip about 662 um long, which lengthens the ``cache_clk`` trunk and H-tree.
+At the tree stage the latest register then comes about 34 ps later than in
+the shorter strip (run r19), and a strip of 676.3 by 110.7 um came 42 ps
+later (run r16), more than the routed top leaves under the 595 ps limit.
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top

@@ -1,7 +1,7 @@
 package wbs_pkg;
 
   // sizing
-  localparam int DESCRIPTORS = 34;
+  localparam int DESCRIPTORS = 32;
   localparam int DESC_W = $clog2(DESCRIPTORS);
   localparam int BUF_AW = (DESCRIPTORS > 32) ? 7 : 6;
   localparam int DEMAND_RESERVE = 12;

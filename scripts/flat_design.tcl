@@ -17,7 +17,7 @@ foreach group [list INVBUF_%_${corner}_nldm_220122.lib.gz SIMPLE_%_${corner}_nld
     lappend libs $kit/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
   }
 }
-lappend libs $kit/lib/NLDM/fakeregfile_128x64.lib
+lappend libs $kit/lib/NLDM/fakeregfile_64x64.lib
 foreach lib $libs {
   read_liberty $lib
 }

@@ -67,8 +67,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
 
 # scan structures added in the layout
 [[allow]]

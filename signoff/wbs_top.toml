@@ -17,12 +17,8 @@ name = "shift"
 sdc = ["constraints/wbs_top.shift.sdc"]
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-# above 32 descriptors the buffer is built of 128x64 macros, which the specification also rates at 1.2 mW
-[power]
-macro_mw.fakeregfile_128x64 = 1.2
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -85,7 +85,7 @@ case-floorplan_channel2_east: CASE_INPUTS = $(TOP_DIR)/final.odb $(CHANNEL_LEF)
 case-floorplan_channel2_east: CASE_DAMAGE = DB_FILE=$(TOP_DIR)/final.odb
 case-floorplan_channel2_east: CASE_CHECK = $(call case_layout,$*,scripts/floorplan_report.tcl,LEVEL=wbs_top \
   DEF_FILE=$(LAYOUT_CASES_DIR)/$*/wbs_top.def PLAIN_CHANNELS=1 \
-  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef")
+  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef")
 case-floorplan_channel2_east: CASE_PATTERN = ^MISS plain channel 14\.040 um between u_channel1 and u_channel2, over 12\.0$$
 
 # flat timing, slow corner only

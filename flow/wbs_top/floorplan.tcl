@@ -128,7 +128,13 @@ if {[array size partitions] != 4} {
 
 # buffer macros: two columns of two per channel, pins facing the partition,
 # the low 128 bits in the bottom row where the partition's low read data pins are
-set block_y [on_grids [expr {$partition_y + ($partition_height - 2 * $sram_height) / 2}] [list $row_grid $m4_grid]]
+# A macro's pins meet the M4 tracks only when its origin is on the M4 pitch.
+# The 28 um of a fakeregfile_64x64 are not, so the upper row stands on the next
+# position that is on both the rows and the M4 pitch.
+set m4_pitch [[$tech findLayer M4] getPitchY]
+set stack_step [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
+set stack_pitch [expr {(($sram_height + $stack_step - 1) / $stack_step) * $stack_step}]
+set block_y [on_grids [expr {$partition_y + ($partition_height - $stack_pitch - $sram_height) / 2}] [list $row_grid $m4_grid]]
 set sram_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -139,7 +145,7 @@ foreach inst [$block getInsts] {
     error "floorplan: buffer macro [$inst getName] has no channel or macro number"
   }
   set column [expr {$sram % 2}]
-  set y [expr {$block_y + ($sram / 2) * $sram_height}]
+  set y [expr {$block_y + ($sram / 2) * $stack_pitch}]
   set depth [expr {[dbu $partition_gap] + $column * ($sram_width + [dbu $pin_channel])}]
   if {$channel % 2} {
     set x [expr {$partition_x($channel) - $depth - $sram_width}]

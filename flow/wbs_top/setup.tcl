@@ -1,6 +1,6 @@
 set design wbs_top
 set partition wbs_channel
-set buffer_macro fakeregfile_128x64
+set buffer_macro fakeregfile_64x64
 set buffer_lib $::env(PLATFORM_DIR)/lib/NLDM/$buffer_macro.lib
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/$buffer_macro.lef $::env(PARTITION_LEF)]
 set macro_libs [list $buffer_lib $::env(PARTITION_LIB)]

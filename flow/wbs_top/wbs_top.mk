@@ -154,7 +154,7 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/final.hash
 $(TOP_DIR)/gds.hash: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.hash
 	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TOP_DIR)/final.def GDS_FILE=$@ MACRO_GDS=$(CHANNEL_DIR)/final.gds EMPTY_MACROS=fakeregfile_ \
-	  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	  MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
 	  klayout -zz -r flow/wbs_top/gds.py > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/gds.log
 
@@ -187,13 +187,13 @@ clock-report-top-%: views-top
 floorplan-report-top: $(TOP_DIR)/final.def
 	$(call layout,scripts/floorplan_report.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/floorplan_wbs_channel.log,LEVEL=wbs_channel DEF_FILE=$(CHANNEL_DIR)/final.def)
 	@cat $(TOP_CHECK_DIR)/floorplan_wbs_channel.rpt
-	$(call layout,scripts/floorplan_report.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/floorplan_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< PLAIN_CHANNELS=1 MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef")
+	$(call layout,scripts/floorplan_report.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/floorplan_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< PLAIN_CHANNELS=1 MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef")
 	@cat $(TOP_CHECK_DIR)/floorplan_wbs_top.rpt
 
 slvt-share-top: $(TOP_DIR)/final.def
 	$(call layout,scripts/slvt_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/slvt_wbs_channel.log,LEVEL=wbs_channel DEF_FILE=$(CHANNEL_DIR)/final.def)
 	@cat $(TOP_CHECK_DIR)/slvt_wbs_channel.rpt
-	$(call layout,scripts/slvt_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/slvt_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef")
+	$(call layout,scripts/slvt_share.tcl,$(TOP_CHECK_DIR),$(TOP_CHECK_DIR)/slvt_wbs_top.log,LEVEL=wbs_top DEF_FILE=$< MACRO_LEFS="$(CHANNEL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef")
 	@cat $(TOP_CHECK_DIR)/slvt_wbs_top.rpt
 
 hold-share-top: $(TOP_DIR)/final.def
