@@ -1,6 +1,6 @@
 SIM_CASES_DIR := $(BUILD_DIR)/cases/sim
 SIM_CASES := xcheck_ch_first_no_reset bench_reset_cache_lkp_ready_no_reset scan_shift_channel_scan_in_tied \
-  scan_shift_top_chain_short
+  scan_shift_top_chain_short equivalence_channel_output_inverter
 SIM_CASE_TARGETS := $(addprefix case-,$(SIM_CASES))
 SIM_CASE = $(@:case-%=%)
 SIM_CASE_DIR = $(SIM_CASES_DIR)/$(SIM_CASE)
@@ -122,5 +122,28 @@ case-scan_shift_top_chain_short:
 	  $(SIM_CASE_DIR)/copy/netlists.v wbs_top $(SIM_CASE_DIR)/copy \
 	  || { echo "case $(SIM_CASE): no cell models"; exit 1; }
 	$(call sim_case_run,$(SIM_CASE_TOP_TIMEOUT),$(addprefix $(SIM_CASE_DIR)/copy/,cells.v netlists.v) \
-	  sim/fakeregfile_128x64.sv tb/wbs_top_scan_tb.sv -I $(SIM_CASE_DIR)/copy --top wbs_top_scan_tb \
+	  sim/fakeregfile_64x64.sv tb/wbs_top_scan_tb.sv -I $(SIM_CASE_DIR)/copy --top wbs_top_scan_tb \
 	  +chains=$(SIM_CASE_DIR)/copy/scan_chains.txt +partition_chains=$(CHANNEL_DIR)/scan_chains.txt)
+
+# partition equivalence, placed netlist with the inverter on ch_addr[5] made a buffer
+# The case passes only on the checker's own verdict of a difference, so that a
+# time-out or an undecided proof fails it.
+case-equivalence_channel_output_inverter:
+	$(call sim_case_inputs,$(CHANNEL_DIR)/place.v)
+	@python3 tests/cases/$(SIM_CASE).py $(CHANNEL_DIR)/place.v $(SIM_CASE_DIR)/copy/place.v \
+	  || { echo "case $(SIM_CASE): the damaged netlist could not be made"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-case \
+	  CASE_NETLIST=$(SIM_CASE_DIR)/copy/place.v CASE_WORK=$(SIM_CASE_DIR)/proof > $(SIM_CASE_DIR)/run.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -h -m 1 'Verdict' $(SIM_CASE_DIR)/proof/verdict.txt 2>/dev/null); \
+	if [ $$status -eq 0 ]; then \
+	  echo "case $(SIM_CASE): the check passed its bad input"; exit 1; \
+	elif ! echo "$$verdict" | grep -q 'Verdict: NOT-EQUIVALENT'; then \
+	  tail -n 20 $(SIM_CASE_DIR)/run.log; echo "case $(SIM_CASE): no verdict of a difference"; exit 1; \
+	fi; \
+	echo "case $(SIM_CASE): failed as expected: $$(echo "$$verdict" | sed 's/.*Verdict: //' | cut -c 1-100)"
+
+.PHONY: equivalence-case
+equivalence-case: RTL_FILES = $(CHANNEL_RTL_FILES)
+equivalence-case:
+	$(call prove,wbs_channel,$(CASE_NETLIST),$(CHANNEL_DIR)/synth/stages,$(CASE_WORK),cache_clk ch_clk,cache_rst_n ch_rst_n)

@@ -32,7 +32,7 @@ $(TOP_DIR)/scan_sim/cells.v: $(TOP_DIR)/scan_sim/netlists.v scripts/scan_models.
 scan-shift-top: $(TOP_DIR)/scan_sim/cells.v tb/wbs_top_scan_tb.sv
 	@echo "scan shift simulation of the routed top"
 	@timeout $(GATESIM_TOP_TIMEOUT) poppy sim $(TOP_DIR)/scan_sim/cells.v $(TOP_DIR)/scan_sim/netlists.v \
-	  sim/fakeregfile_128x64.sv tb/wbs_top_scan_tb.sv \
+	  sim/fakeregfile_64x64.sv tb/wbs_top_scan_tb.sv \
 	  -I $(TOP_DIR)/scan_sim --top wbs_top_scan_tb --threads $(GATESIM_THREADS) \
 	  --cache $(TOP_DIR)/scan_sim/cache +chains=$(TOP_DIR)/scan_chains.txt \
 	  +partition_chains=$(CHANNEL_DIR)/scan_chains.txt \

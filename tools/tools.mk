@@ -40,9 +40,6 @@ endef
 # $(call prove,TOP,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,RESETS)
 # The checker refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real work folder with its inputs one level down.
-# The 34-entry descriptor arrays are read with a 6-bit slot, which the reference
-# gives as x past entry 33. golden_x is dont_care because under free the checker
-# has to prove that the slot stays in range, and it runs out of time.
 define prove
 	@rm -rf $(4) && mkdir -p $(4)/in
 	@echo "equivalence of $(2) with the RTL"
@@ -57,7 +54,7 @@ define prove
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: dont_care"; \
+	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(5)))]"; \
 	   echo "control_rule: off"; \
