@@ -556,7 +556,7 @@ still crossing (``wbs_regfile``).
        then for one cycle, which the 8-cycle bound of the rate allows.
    * - ``wbs_desc_table``: allocation of entry 23 taken as made in every
        cycle in which it is the lowest free entry (age bit against entry 9,
-       partition, survivor 27)
+       partition, survivor 28, numbered 27 at 34 descriptors)
      - Entry 23 is the lowest free entry while it is valid only in the cycle
        after its allocation, where the bit is already set, because requests
        come at most every second cycle. In every other such cycle entry 23
@@ -564,7 +564,8 @@ still crossing (``wbs_regfile``).
        and its next allocation sets the bit as the RTL does. The change
        cannot be seen at the ports. The check's proof did not end within its
        time.
-   * - ``wbs_desc_table``: request inverted in the address load of entry 33
+   * - ``wbs_desc_table``: request inverted in the address load of entry 33,
+       at 34 descriptors
      - Now caught by ``credits``, in its tries with a full channel. The
        lowest free entry is a register, so it still names entry 33 in the
        cycle after that entry is allocated. No request can come in that
@@ -621,11 +622,6 @@ Not covered
 
 * Scan shift, netlists and timing. The bench runs on netlists under the
   sign-off command, and scan has its own simulation.
-* Reads of the descriptor arrays past entry 33. ``wbs_drain`` reads its
-  34-entry address and class arrays with a 6-bit slot, which the RTL gives as
-  unknown for slots 34 to 63. No run issues such a slot, and the equivalence
-  proof treats those reads as don't-care, so neither would show a scheduler
-  that did.
 * ``DESCRIPTORS`` other than the value in ``wbs_pkg``. The bench reads the
   package, so it runs at any size, but only one size is run.
 * The exact cycle in which a merge meets an issue is reached by sweeping the
@@ -738,6 +734,12 @@ the partition that its own flow placed.
      - ``BENCH FAIL unknown control output at 71.304 ns: ready 000 rsp 000
        ch_valid 0000 ch_first xxxx pready 0 pslverr 0 scan_out 0000`` and
        ``BENCH FAIL 457 cycles with an unknown control output``
+   * - equivalence of the placed partition (``make equivalence-channel``)
+     - the placed netlist of continuous integration against the RTL
+     - placed netlist with the inverter that drives ``ch_addr[5]`` made a
+       buffer (``equivalence_channel_output_inverter``)
+     - a difference at ``ch_addr[5]`` (the verdict line is quoted in
+       ``tools/README.rst``)
 
 The reset check sees only unknown values. A second copy, with the reset
 taken off ``lkp_ready`` alone, passes it, because that register loads

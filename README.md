@@ -90,8 +90,8 @@ are in `runs/`.
 The test command is `bash .ci/run`: the sign-off command's function checks
 of both levels (lock, design, testbench, coverage and mutants), the partition's
 synthesis and flow through placement with its constraint and supply checks,
-the equivalence proof of the placed partition, the floorplan check and its bad
-input, and the early sign-off of both levels.
+the equivalence proof of the placed partition and its bad input, the
+floorplan check and its bad input, and the early sign-off of both levels.
 
 | target | what it does |
 |---|---|
