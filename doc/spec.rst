@@ -604,9 +604,9 @@ which misses the 6 to 1 of the requirement. A 6 to 1 strip of this length
 would leave 23 um for the band, which cannot carry the 993 nets. For a 6 to
 1 strip with this band, the partitions must be about 132 by 62 um and the
 strip about 662 um long, which lengthens the ``cache_clk`` trunk and H-tree.
-At the tree stage the latest register then comes about 34 ps later than in
-the shorter strip (run r19), and a strip of 676.3 by 110.7 um came 42 ps
-later (run r16), more than the routed top leaves under the 595 ps limit.
+A routed strip of 673.7 by 111.2 um (6.06 to 1, run r19) reached its latest
+``cache_clk`` sink at 620.5 ps, over the 595 ps limit, with 102.2 ps of skew
+through the hierarchy.
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top
