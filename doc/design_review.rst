@@ -108,7 +108,8 @@ Design specification and the Interface specification.
      - partition clock-tree run; top clock-tree run with insertion to every
        sink (runs r08 and r09), 650.8 ps at SS after routing in run r09,
        over the limit; 579.5 ps at SS on the routed top of run r15, with
-       every top clock cell in SLVT, within the limit
+       every top clock cell in SLVT, and 550.5 ps on the shorter strip of
+       run r20, within the limit
    * - S1
      - A flush copy of a line waits for credit while a newer demand copy of
        the same line is accepted, and demand priority sends the newer copy
@@ -280,8 +281,10 @@ the plan and the changed specification only.
      - Every clock cell of the top is SLVT, and the macros' read clocks
        hang ahead of the register trees' delay buffers. The partition pins
        are reached at 346.0 to 358.3 ps, over the plan's 330 ps, and the
-       latest sink at 579.5 ps, within 595 ps.
-     - top clock report on the routed top of run r15
+       latest sink at 579.5 ps, within 595 ps (run r15). On the 596.8 um
+       strip of 32 descriptors the pins are reached at 323.1 to 329.5 ps
+       and the latest sink at 550.5 ps (run r20).
+     - top clock report on the routed tops of runs r15 and r20
    * - C6
      - A buffer pair's 51 um region cannot hold its staging, write-data and
        lookup registers (about 2,450 um2 against 1,260 um2 beside the macros).

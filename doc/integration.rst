@@ -86,7 +86,7 @@ The functional clocks are asynchronous to each other, and the block needs no
 phase relation between them. ``cache_clk`` reaches every flip-flop and
 macro clock pin at most 595 ps after the block's pin, with at most 100 ps of
 skew through the hierarchy. On the routed block at SS the sinks are reached
-496.2 to 579.5 ps after the pin, a skew of 83.3 ps (run r15). The chip's tree must balance the
+468.1 to 550.5 ps after the pin, a skew of 82.4 ps (run r20). The chip's tree must balance the
 block's ``cache_clk`` pin against that insertion delay. Each ``ch_clkK`` is
 used only beneath its partition and needs no balancing against the other
 channels. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.

@@ -485,8 +485,9 @@ with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
 
 The figures below come from the sign-off coverage and mutant checks of both
-levels' whole sign-offs in run r15 (commit 806e89d), with the full bench and
-its departure tries. They equal the figures of the earlier runs, and the
+levels' whole sign-offs in run r20 (commit 406ddfa, 32 descriptors), with the
+full bench and its departure tries. They equal the figures of run r15
+(commit 806e89d, 34 descriptors) and of the earlier runs, and the
 mutants drawn and their verdicts are those of the same checks on commit
 cacea8a, before the departure tries were added. Lines and branches count
 every module once. The partition's figures are those of ``u_channel0`` in
@@ -667,7 +668,9 @@ result, and ``make check-cases`` runs them all on the current build. A case
 counts only when its check exits with status 1 and prints the expected line.
 A pass, a time-out, a crash, a missing input or a damage that cannot be made
 fails the case. Continuous integration runs the floorplan check's case on
-the partition that its own flow placed.
+the partition that its own flow placed, and the equivalence case on its
+placed netlist. The messages in the table are those of ``make check-cases``
+on the build of run r20, where all 13 cases failed as expected.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +689,7 @@ the partition that its own flow placed.
      - ``cache_clk`` skew and insertion from the top pin, across both levels
      - routed top with the first trunk repeater after the clock mux
        (``cache_clk_trunk0``) made a BUFx2 (``clock_report_top_weak_trunk_root``)
-     - ``MISS cache_clk insertion 636.2 ps over the limit of 595.0``
+     - ``MISS cache_clk insertion 605.6 ps over the limit of 595.0``
    * - ``scripts/hold_share.tcl``
      - hold buffers and delay cells over cell area, per corner
      - routed partition with one buffer named as the hold repair names its
@@ -719,13 +722,13 @@ the partition that its own flow placed.
      - every chain shifts a random stream from ``scan_in`` to ``scan_out``
      - routed partition netlist with ``scan_in[6]`` tied to 0
        (``scan_shift_channel_scan_in_tied``)
-     - ``chain 6 cycle 532: scan_out 1, expected 0`` and ``BENCH FAIL``
+     - ``chain 6 cycle 520: scan_out 1, expected 0`` and ``BENCH FAIL``
    * - scan shift of the top
      - the same through the 16 chains of the routed top and its partitions
      - chain record with chain 0 one flop short, its last top flop ahead of
        the lockup latch taken out and its count 885 made 884
        (``scan_shift_top_chain_short``)
-     - ``chain 0 cycle 2992: scan_out 1, expected 0``, ``42 errors`` and
+     - ``chain 0 cycle 2944: scan_out 1, expected 0``, ``42 errors`` and
        ``BENCH FAIL`` (3.5 minutes at 4 threads)
    * - ``tb/wbs_reset_xcheck_tb.sv`` (``make xcheck``)
      - no control output of the top unknown once the resets have acted
@@ -802,7 +805,9 @@ hold-buffer share passed; flat timing and the clock report at SS missed, and
 their figures stand in ``signoff/pending``. On the routed top of run r15,
 from a clean checkout, every own check passed, flat timing at every corner
 in both modes and the clock report at SS among them (``cache_clk`` at
-579.5 ps to the latest sink, 83.3 ps of skew through the hierarchy).
+579.5 ps to the latest sink, 83.3 ps of skew through the hierarchy). On the
+routed top of run r20, at 32 descriptors and from a clean checkout, every
+own check passed again (550.5 ps and 82.4 ps).
 
 The scan shift testbench of the top reads only the flop count in each
 chain's header line, not the element lines, and compares the last

@@ -33,6 +33,11 @@ r16   wbs_channel GDS, 0.45 aspect    +37.1      0            +10.2 (FF)    0   
 r16   wbs_top     detailed route      -562.7     -13,454.0    +10.5 (FF)    0          3,575     n/r
 r17   wbs_channel whole sign-off      +85.6      0            +7.8          0          0         5,055
 r17   wbs_top     sign-off, open      +11.3      0            +2.1          0          0 / 0     11,412
+r18   wbs_channel sign-off, fails     +82.6      0            +10.0         0          0         4,849
+r18   wbs_top     sign-off, fails     0 (latch)  0            +10.1         0          0 / 0     11,093
+r19   wbs_top     route, 6.06 to 1    -7.4       n/r          +42.3         0          0         n/r
+r20   wbs_channel whole sign-off      +82.6      0            +10.0         0          0         4,849
+r20   wbs_top     whole sign-off      0 (latch)  0            +11.9         0          0 / 0     11,178
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -70,3 +75,19 @@ merged.
 
 The r17 rows repeat ``make signoff`` on a clean checkout of the landed
 commit, with the same netlists, GDS and figures as r15.
+
+The r18 rows are the first sign-offs at 32 descriptors, in a working build
+folder. The partition failed only the record of its old figures, and the
+top failed power and the level check on their stale pending row and record,
+and static IR drop (3.57% on VDD), which the top grid's denser M8 and M9
+straps then brought to 2.44%.
+
+The r19 row is the second 6 to 1 build (673.7 by 111.2 um), by the flow's
+own reports after its last repair at SS, with hold at SS. Its own clock
+report missed ``cache_clk`` insertion (620.5 ps) and skew (102.2 ps), and
+no sign-off ran on it.
+
+The r20 rows come from ``make signoff`` on a clean checkout of commit
+406ddfa, with SIGNOFF PASS at both levels. The top's setup figure is the
+sign-off's own, where the lockup latches borrow within their limit, and its
+hold figure is shift mode at FF.

@@ -13,69 +13,66 @@ top logic.
 
 ![routed top](runs/wbs_top_route.png)
 
-**Status: not signed off.** `make signoff` from a clean checkout of commit
-38e5a17 into an empty build folder (run r17, which repeats run r15 with the
-same netlists and GDS) gives SIGNOFF PASS for the partition `wbs_channel`
-and SIGNOFF OPEN for the top. The top's whole
-sign-off passes every check that it judges, among them every setup, hold,
-slew, load and port skew item in both modes at SS, TT and FF, DRC, LVS,
-crossings, gate-level simulation and mutants. Power and IR drop stay open,
-because the locked limits name a macro that is not built, so the top's verdict
-is SIGNOFF OPEN, not SIGNOFF PASS. Every own check passes, `cache_clk`
-insertion (579.5 ps) and skew through the hierarchy (83.3 ps) among them,
-since the top's clock cells were made SLVT and the macros' read clocks moved
-ahead of the register trees' delay buffers (`runs/r15_top_clock.rst`). The
-outline is still 5.03 to 1 against the specification's 6 to 1, missed by
-four outlines. The fourth, a longer strip at 6.11 to 1, took `cache_clk` about
-42 ps later to its latest register and did not route
-(`runs/r16_wide_strip.rst`). Every open item stands in `signoff/pending`.
+**Status: SIGNOFF PASS at both levels, with one target missed.**
+`make signoff` from a clean checkout of commit 406ddfa into an empty build
+folder (run r20) gives SIGNOFF PASS for the partition `wbs_channel` and for
+the top `wbs_top`, and every own check passes. The top's whole sign-off now judges power and static IR drop,
+since each channel's buffer is built of the `fakeregfile_64x64` macros that
+the specification's power limit rates (32 descriptors, run r18), and the top
+grid's M8 and M9 straps stand at 10.8 um to keep the drop under 2.5%. One
+target is still missed and stands in `signoff/pending`: the outline is 5.02
+to 1 against the specification's 6 to 1. Five outlines have missed it, the
+last two at 6 to 1 (run r19), where `cache_clk` reached its latest sink at
+620.5 ps against 595 (`runs/r19_six_to_one.rst`).
 
-**RTL freeze** is declared on the RTL of commit f27651f. One change has been
-made since, with its reason from the top's sign-off report: the partitions'
-scan inputs are tied to 0 in the RTL (commit 87dcc46), because the rtl and
-equiv checks found them driven by the stitched chains in functional mode.
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared on the RTL of commit f27651f. Two changes have
+been made since, each with its reason from the top's sign-off report. The
+partitions' scan inputs are tied to 0 in the RTL (commit 87dcc46), because
+the rtl and equiv checks found them driven by the stitched chains in
+functional mode. `DESCRIPTORS` is set back to the planned 32 (commit
+bdfb9b3), because with the 128x64 macros of 34 descriptors the sign-off
+judged neither power nor IR drop at the top. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures of both levels are from run r15, `make signoff` from a clean
-checkout of commit 806e89d into an empty build folder: the sign-off command
+Figures of both levels are from run r20, `make signoff` from a clean
+checkout of commit 406ddfa into an empty build folder: the sign-off command
 on each level and the project's own checks on extracted parasitics of both
-levels. Run r17, the same target on commit 38e5a17, built the same
-netlists and GDS and gave the same figures. The partition's figures equal
-those of its earlier whole sign-offs (r12, r14). Figures that rest on the SRAMs' typical-only timing model are
-estimates.
+levels. Figures that rest on the SRAMs' typical-only timing model are
+estimates. The rows of the outline also name the attempts that missed it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition setup, every mode and corner | WNS >= 0 | +85.6 ps, TNS 0 | r15 |
-| partition hold, SS / TT / FF, both modes | >= 0 | +7.8 ps worst (sign-off) | r15 |
-| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r15 |
-| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 5.0 ps `ch_clk` (SS) | r15 |
-| partition insertion delay | <= 350 ps (design target 200) | 177.1 ps `cache_clk`, 138.1 ps `ch_clk` (SS, worst sink) | r15 |
-| partition starting utilization | 58% | 58.0% (62.6% routed) | r02, r15 |
-| partition static IR drop | <= 0.5% | passes the sign-off's check | r15 |
-| SLVT share | <= 28% of cells | 0.2% partition, 7.1% top | r15 |
-| plain channels between partitions | <= 12 um | 11.88 um | r15 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | +11.3 ps at SS on flip-flops (layout timer on the sign-off's parasitics), output setup +46.7 ps (estimate); lockup latches borrow within their limit | r15 |
-| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +2.1 ps worst, shift at FF (estimate) | r15 |
-| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 33.5 ps at SS, 29.1 at TT, 28.4 at FF | r15 |
-| top setup, flat across both levels, SS | WNS >= 0 | met (estimate) | r15 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +55.8 / +30.6 / +13.1 ps (estimate) | r15 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | +36.8 / +20.3 / +9.6 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r15 |
-| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r15 |
-| top global route | no overflow | none | r15 |
-| top detailed route | no violations | none after the last repair stage (3 left by the first route and the first repair, cleared by the second) | r15 |
-| top DRC (sign-off deck, 159 of 793 windows) | no rule beyond a stock block's | pass | r15 |
-| top static IR drop | <= 2.5% | not judged: the locked limits name a macro that is not built | r15 |
-| top hold buffers and delay cells | < 10% of cell area | 8.22% at each corner | r15 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 83.3 ps at SS, 67.9 at TT, 63.7 at FF | r15 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 579.5 ps at SS to the latest sink; partition pins at 346.0 to 358.3 ps against the plan's 330 | r15 |
-| outline | 6:1 strip | 604.6 x 120.2 um, 5.03:1 (not met; 676.3 x 110.7 um at 6.11:1 in r16 did not route) | r10, r16 |
+| partition setup, every mode and corner | WNS >= 0 | +82.6 ps, TNS 0 | r20 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +10.0 ps worst, shift at FF (sign-off) | r20 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r20 |
+| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 7.6 ps `ch_clk` (SS) | r20 |
+| partition insertion delay | <= 350 ps (design target 200) | 170.8 ps `cache_clk`, 134.4 ps `ch_clk` (SS, worst sink) | r20 |
+| partition starting utilization | 58% | 58.1% (62.2% routed) | r20 |
+| partition static IR drop | <= 0.5% | 0.19% (sign-off) | r20 |
+| SLVT share | <= 28% of cells | 0.4% partition, 6.2% top | r20 |
+| plain channels between partitions | <= 12 um | 11.88 um | r20 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | 0 ps at the lockup latches, which borrow within their limit; output setup +106.4 ps (estimate) | r20 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +11.9 ps worst, shift at FF (estimate) | r20 |
+| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 40.5 ps at SS, 36.6 at TT, 35.7 at FF | r20 |
+| top setup, flat across both levels, SS / TT / FF | WNS >= 0 | met (estimate) | r20 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +52.4 / +29.4 / +17.1 ps (estimate) | r20 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | +37.0 / +22.6 / +10.7 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r20 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r20 |
+| top global route | no overflow | none | r20 |
+| top detailed route | no violations | none after every repair stage | r20 |
+| top DRC (sign-off deck) | no rule beyond a stock block's | pass | r20 |
+| top power (sign-off, workload at TT) | judged with 1.2 mW a buffer macro | 139.8 mW (estimate) | r20 |
+| top static IR drop | <= 2.5% | 2.44% VDD, 2.15% VSS (estimate) | r20 |
+| top hold buffers and delay cells | < 10% of cell area | 7.61% at each corner | r20 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 82.4 ps at SS, 71.4 at TT, 66.5 at FF | r20 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 550.5 ps at SS to the latest sink; partition pins at 323.1 to 329.5 ps against the plan's 330 | r20 |
+| outline | 6:1 strip | 596.8 x 118.8 um, 5.02:1 (not met; 673.7 x 111.2 um at 6.06:1 routed, with `cache_clk` at 620.5 ps) | r20, r19 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 23,788 partition, 36,677 top (synthesized, as the sign-off counts) | r15 |
+| cells | about 24,000 per partition, 17,000 top | 22,715 partition, 36,710 top (synthesized, as the sign-off counts) | r20 |
 
 ## Documents
 
