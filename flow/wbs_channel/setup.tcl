@@ -4,7 +4,8 @@ set macro_libs {}
 
 # floorplan
 set utilization 0.58
-set aspect_ratio 0.6
+# low and wide, so that the strip is 6 to 1 with the north band that the top needs
+set aspect_ratio 0.44
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_distance 25

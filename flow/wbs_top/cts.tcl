@@ -134,10 +134,20 @@ foreach pair {0 1} {
 set centre [clock_cell $trunk_master cache_clk_centre $centre_x $trunk_y]
 set centre_net [odb::dbNet_create $block cache_clk_centre_out]
 [$centre findITerm Y] connect $centre_net
-foreach arm $arms {
-  [$arm findITerm A] connect $centre_net
-}
 lappend trunk_nets $centre_net
+
+# A repeater halfway along each arm. Unrepeated, the centre drove both arms
+# and the pair buffer its own 250 um, which took 0.51 ps/um against 0.35 on
+# the repeated trunk. The inner quarters take their taps from these.
+foreach pair {0 1} arm $arms {
+  set middle [clock_cell $trunk_master cache_clk_arm$pair [expr {($centre_x + $pair_x($pair)) / 2}] $trunk_y]
+  [$middle findITerm A] connect $centre_net
+  set net [odb::dbNet_create $block cache_clk_arm${pair}_out]
+  [$middle findITerm Y] connect $net
+  [$arm findITerm A] connect $net
+  set arm_middle($pair) $net
+  lappend trunk_nets $net
+}
 
 # trunk repeaters from the mux to the centre, at most trunk_step apart
 lassign [inst_centre [[output_of_net $root] getInst]] mux_x mux_y
@@ -160,12 +170,19 @@ lappend trunk_nets $root
 # Register taps on each arm of the H. The clock gates of each quarter hang
 # from a tap of their own, because a gate and the tree behind its 256
 # registers take about 100 ps more than an ungated branch, and the tree
-# below each gate tap is built with the rest.
+# below each gate tap is built with the rest. The inner quarters, between a
+# pair and the centre, tap the arm's repeater, which the clock passes some
+# 50 ps before it reaches the pair buffer and turns back.
 set taps {}
 set gate_taps {}
 foreach channel {0 1 2 3} {
-  set arm_net [[$leaf_of($channel) findITerm A] getNet]
+  set pair [expr {$channel / 2}]
   set x [dict get $pin_x $channel]
+  if {abs($x - $centre_x) < abs($pair_x($pair) - $centre_x)} {
+    set arm_net $arm_middle($pair)
+  } else {
+    set arm_net [[$leaf_of($channel) findITerm A] getNet]
+  }
   set tap [clock_cell $trunk_master cache_clk_tap$channel $x [expr {$trunk_y + $row_height}]]
   [$tap findITerm A] connect $arm_net
   set net [odb::dbNet_create $block cache_clk_registers$channel]
@@ -328,7 +345,9 @@ build_clock_trees [dict create max_skew $clock_max_skew sink_slew $clock_sink_sl
 # The trees behind the staging's clock gates, 256 registers each, end last.
 # Every other branch, the partitions' registers by their Liberty among them,
 # is delayed at its root to the mean of the gated branches, held under a cap
-# below the insertion limit.
+# below the insertion limit. Where the partitions' registers end later than
+# that mean, as in a 6 to 1 strip, the target is their arrival instead,
+# because a partition can only be delayed and an earlier target adds skew.
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -347,7 +366,10 @@ foreach net $gated {
     lappend arrivals $arrival
   }
 }
-set target [expr {min($register_target_cap, [tcl::mathop::+ {*}$arrivals] / [llength $arrivals])}]
+set gated_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set partition_mean [partition_register_arrival $partition_pins $::env(PARTITION_LIB_SS)]
+set target [expr {min($register_target_cap, max($gated_mean, $partition_mean))}]
+puts [format "balance: gated branches %.1f ps, partition registers %.1f ps" $gated_mean $partition_mean]
 set measured {}
 foreach net [concat [dict values $taps] $gated] {
   lappend measured $net [list branch_arrival $net]

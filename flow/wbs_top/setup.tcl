@@ -10,7 +10,10 @@ set site asap7sc7p5t
 set core_margin 2.16
 set west_end 14.0
 set plain_channel 12.0
-set south_rows 8
+
+# The channel ports' buffers and their hold repair at FF left 2,446 router
+# violations in eight rows beneath u_channel0, and none in sixteen.
+set south_rows 16
 set tap_distance 25
 
 # buffer pair, west to east: partition edge, near column, pin channel, far column, gap, and mirrored
