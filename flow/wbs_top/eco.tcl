@@ -76,7 +76,62 @@ if {$::env(GATE_SIZING)} {
 # fast-corner hold on those inputs, so the fast corner aims 30 ps past zero.
 set eco_setup_margin 10
 set eco_hold_margin [expr {$corner eq "FF" ? 30 : 20}]
+# Four pins of the routed top ended up to 11.5 ps over the slow corner's
+# 320 ps slew limit at sign-off (run r21), where no stage had repaired slew
+# since global route. The general repair on estimated wires then buffered
+# 3,368 nets and cost 120 ps of setup, so each slow-corner round sizes up
+# only the drivers of pins over 290 ps on this extraction, mostly scan flops
+# whose QN drives a long chain link.
+set slew_target 290
+proc size_slow_drivers {target} {
+  global mode_sdcs
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $target [current_design]
+  }
+  set_mode func
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 1000 [current_design]
+  }
+  set_mode func
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map [list \[ {\[} \] {\]}] $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_.*)$} $cell -> head drive tail]} {
+      puts "eco: slew at $name ($cell), which has no larger size"
+      continue
+    }
+    for {set larger [expr {$drive + 1}]} {$larger <= $drive + 3} {incr larger} {
+      if {[get_lib_cells -quiet $head$larger$tail] ne ""} {
+        replace_cell [get_cells $name] $head$larger$tail
+        incr sized
+        break
+      }
+    }
+    if {[get_property [get_cells $name] ref_name] eq $cell} {
+      puts "eco: slew at $name ($cell), which has no larger size"
+    }
+  }
+  puts "eco: [dict size $drivers] drivers of pins over $target ps, $sized sized up"
+}
+
 if {$corner eq "SS"} {
+  size_slow_drivers $slew_target
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
 repair_hold_paths $eco_hold_margin

@@ -19,7 +19,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# The M6 straps are where the buffer macros' M5 straps meet the grid, and a
+# 28 um macro met two VDD straps or three, as the rows fell. With two, the
+# upper macros dropped 3.66% (run r21). The straps therefore start 1 um
+# above the lowest macro, so that each macro row crosses three.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $buffer_macro} {
+    lappend macro_y [lindex [$inst getLocation] 1]
+  }
+}
+if {[llength $macro_y] == 0} {
+  error "pdn: no $buffer_macro placed"
+}
+set m6_pitch 10.8
+set core_y [[$block getCoreArea] yMin]
+set m6_offset [expr {fmod(([tcl::mathfunc::min {*}$macro_y] - $core_y) / double($dbu) + 1.0, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # At a pitch of 21.6 um the drop reached 3.6% in the buffer regions, mostly
 # along the M7 and M8 straps between their crossings, so M8 and M9 stand at

@@ -199,6 +199,22 @@ proc pin_place {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A chain that ended on the second stage of the apb_clk reset synchronizer
+# took its output across to scan_out, a crossing that sign-off could not
+# place (run r21). A synchronizer at the end of a slice moves to its front.
+proc last_not_synchronizer {flops} {
+  global first_stage_pattern
+  set second_stage_pattern [string map {stage1 stage2} $first_stage_pattern]
+  set moves 0
+  while {[llength $flops] > 2 && [string match $second_stage_pattern [[lindex $flops end] getName]] && [incr moves] <= [llength $flops]} {
+    if {![string match $first_stage_pattern [[lindex $flops end-1] getName]]} {
+      error "scan: [[lindex $flops end] getName] ends a slice without its first stage before it"
+    }
+    set flops [concat [lrange $flops end-1 end] [lrange $flops 0 end-2]]
+  }
+  return $flops
+}
+
 # Chain i runs from its west pin through each partition's chain i, which
 # starts on its ch_clk tree and ends on cache_clk, then back west through the
 # register file's flops to its output pin. The top's cache_clk slice i is
@@ -271,7 +287,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     add_flops cache_clk $slice
   }
   add_lockup $chain [incr index] cache_clk
-  add_flops apb_clk [lindex [dict get $groups apb_clk] $chain]
+  add_flops apb_clk [last_not_synchronizer [lindex [dict get $groups apb_clk] $chain]]
 
   # the output port takes the chain through its port buffer, and the tie behind it goes
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
