@@ -453,8 +453,10 @@ partition, or ``cache_clk`` and ``ch_clk``), a lockup latch clocked by the
 launching tree holds the bit for half a cycle. The latch is placed beside the
 element that it feeds, because the path from its output has only the half
 cycle after the falling edge, while the wire ahead of it may borrow into the
-transparent phase. No chain ends on the first
-stage of a synchronizer. The partition's timing views are written without case
+transparent phase. No chain ends on either stage of a synchronizer, because
+every chain ends on its ``apb_clk`` slice and the last flop drives
+``scan_out``, timed on ``cache_clk``. A synchronizer at the end of a slice
+moves to the slice's front. The partition's timing views are written without case
 analysis on ``scan_en``, so both its functional and its scan arcs reach the
 top.
 
@@ -597,16 +599,16 @@ the north band (26 um), the partitions (60 um) and a south band of seven rows
 (about 2 um) for the top's port buffers of the channel ports, or 88 um. The
 strip is therefore about 530 by 88 um (6.0 to 1).
 
-The first synthesis changed these figures. The partition is 116.2 by 70.5 um
-(58% of its cell area at an aspect of 0.6), and the buffer pair is 50.7 um
-wide. With the band at 41.9 um the strip is 596.8 by 118.8 um (5.02 to 1),
-which misses the 6 to 1 of the requirement. A 6 to 1 strip of this length
-would leave 23 um for the band, which cannot carry the 993 nets. For a 6 to
-1 strip with this band, the partitions must be about 132 by 62 um and the
-strip about 662 um long, which lengthens the ``cache_clk`` trunk and H-tree.
-A routed strip of 673.7 by 111.2 um (6.06 to 1, run r19) reached its latest
-``cache_clk`` sink at 620.5 ps, over the 595 ps limit, with 102.2 ps of skew
-through the hierarchy.
+The first synthesis changed these figures. The north band needs 41.9 um for
+its 993 nets, and a buffer pair is 50.7 um wide. At an aspect of 0.6 the
+partition was 116.2 by 70.5 um and the strip 596.8 by 118.8 um (5.02 to 1),
+which missed the 6 to 1 of the requirement. The partition is therefore low
+and wide, at an aspect of 0.44 and the same 58% utilization, or 135.3 by
+60.8 um, which still covers the 56.1 um blocks of ``fakeregfile_64x64``
+beside it. The south band has 16 rows, because the hold repair of the
+channel ports at FF left router violations in eight. The strip is then
+673.7 by 111.2 um (6.06 to 1), and its ``cache_clk`` trunk and H-tree are
+longer (see the clock plan).
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top
@@ -661,11 +663,14 @@ ps, so a partition pin is reached about 310 ps after the block's pin.
 
 The budget of 200 ps inside a partition is a design target below the
 partition's own limit of 350 ps, and the split leaves 65 ps of margin within
-the 595 ps limit. On the placed strip (604.6 um wide) the trunk and tree to
-the far partition pin are about 557 um of wire rather than 450, or about
-374 ps with the mux and root buffer, which leaves about 45 ps of margin with
-the partition's measured 176 ps inside (design review C5). The split is
-settled at the top's first clock tree. The skew limits are
+the 595 ps limit. On the 673.7 um strip the trunk and tree to the far
+partition pin are about 600 um of wire rather than 450. Each arm of the H
+therefore has a repeater halfway between the centre and its pair buffer,
+because the unrepeated arms, with the centre driving both and each pair
+buffer 250 um of wire, took 0.51 ps/um against 0.35 ps/um on the repeated
+trunk. The routed top reaches the partition pins at 351.6 to 361.1 ps, over
+the budget of 330 ps, and its latest sink at 544.2 ps, within the limit,
+because the partition takes 173.5 ps inside (run r21). The skew limits are
 80 ps per domain inside a partition and 100 ps for ``cache_clk`` through the
 hierarchy. Port budgets count from the mean clock arrival at the port
 registers, so the port registers of each interface are clocked within 5% of
@@ -689,7 +694,11 @@ pins of a channel's macros are driven by a ``BUFx12f`` that hangs on the
 register tap's own output, ahead of the delay buffers of the tap's tree,
 with delay buffers of its own in front of it. The branches behind the
 staging's clock gates end last, and every other branch, the partitions'
-registers by their Liberty among them, is delayed at its root to their mean.
+registers by their Liberty among them, is delayed at its root to their mean,
+or to the partitions' registers where those end later. The register and gate
+taps of the two inner quarters, between a pair and the centre, hang on the
+arm's repeater, which the clock passes about 50 ps before it reaches the
+pair buffer and turns back toward them.
 
 Power grid
 ----------
@@ -698,6 +707,12 @@ The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
 pins on M6. The top grid adds M7, M8 and M9 straps over the whole strip, and M5
 straps reach the M4 supply pins of the SRAMs. Power enters on M9 at points
 50 um apart along each strap.
+
+The buffer macros' M5 straps meet the grid where they cross the M6 straps,
+which stand 10.8 um apart. A macro is 28 um high, so it crosses two VDD
+straps or three as the rows fall, and with two the upper macros dropped
+3.66% (run r21). The M6 straps therefore start 1 um above the lowest
+macro, so that both macro rows cross three.
 
 The top has the same M1 and M2 rails. Joined straight from M1 to M5, the
 grid's V1 arrays ended their M2 2 nm past the outer cuts, and the kit's rules
