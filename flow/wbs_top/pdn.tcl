@@ -60,9 +60,11 @@ define_pdn_grid -macro -cells $partition -name partitions -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # buffer macros: M5 straps across their M4 supply pins
+# Every macro was the worst node of the drop on the 6 to 1 strip, and M5
+# straps at half the pitch brought it from 18.3 to 16.5 mV (run r22).
 # The grid's halo is half that of the rows, so the core straps still reach the rails beside each macro.
 define_pdn_grid -macro -cells $buffer_macro -name buffers -voltage_domains CORE -halo [expr {$macro_halo / 2}]
-add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.46
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
