@@ -122,15 +122,20 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.hash
 	@grep -h '^route:' $(@D)/route.log
 
 # repair on extracted parasitics, one corner a session, routed again each time
-ECO_STAGES := eco1 eco2 eco3 eco4
+ECO_STAGES := eco1 eco2 eco3 eco4 eco5
 ECO_CORNER_eco1 := SS
 ECO_CORNER_eco2 := TT
 ECO_CORNER_eco3 := FF
 ECO_CORNER_eco4 := SS
+# After the slow corner's last setup repair, two intake inputs missed hold
+# at FF by up to 17.6 ps at sign-off (run r23), where the fast corner's round
+# before it had left +28.1 ps on this timer, so the fast corner has the last round.
+ECO_CORNER_eco5 := FF
 ECO_FROM_eco1 := route
 ECO_FROM_eco2 := eco1
 ECO_FROM_eco3 := eco2
 ECO_FROM_eco4 := eco3
+ECO_FROM_eco5 := eco4
 # the clock gates of late port registers are sized on the first repair only
 ECO_GATES_eco1 := 1
 $(TOP_DIR)/eco1.hash: private SETTINGS = GATE_SIZING=1
@@ -138,6 +143,7 @@ $(TOP_DIR)/eco1.hash: $(TOP_DIR)/route.odb
 $(TOP_DIR)/eco2.hash: $(TOP_DIR)/eco1.odb
 $(TOP_DIR)/eco3.hash: $(TOP_DIR)/eco2.odb
 $(TOP_DIR)/eco4.hash: $(TOP_DIR)/eco3.odb
+$(TOP_DIR)/eco5.hash: $(TOP_DIR)/eco4.odb
 $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).hash): $(TOP_TIMING) flow/wbs_top/wiring.tcl flow/wbs_top/eco.tcl \
   flow/wbs_top/clock_tree.tcl flow/wbs_top/gate_sizing.tcl
 $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.hash
@@ -146,9 +152,9 @@ $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: $(TOP_
 	@cat $(@D)/$*.before.rpt $(@D)/$*.scenes.rpt
 
 # final database, netlist and hold record
-$(TOP_DIR)/final.hash: $(TOP_DIR)/eco4.odb flow/wbs_top/final.tcl
+$(TOP_DIR)/final.hash: $(TOP_DIR)/eco5.odb flow/wbs_top/final.tcl
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.hash
-	$(call layout,flow/wbs_top/final.tcl,$(@D),$(@D)/final.log,FROM_STAGE=eco4 $(TOP_VIEWS))
+	$(call layout,flow/wbs_top/final.tcl,$(@D),$(@D)/final.log,FROM_STAGE=eco5 $(TOP_VIEWS))
 
 # GDS from the kit's cells and the partitions' own GDS; the buffer macros have none
 $(TOP_DIR)/gds.hash: $(TOP_DIR)/final.def $(CHANNEL_DIR)/final.gds flow/wbs_top/gds.py
