@@ -606,7 +606,10 @@ would leave 23 um for the band, which cannot carry the 993 nets. For a 6 to
 strip about 662 um long, which lengthens the ``cache_clk`` trunk and H-tree.
 A routed strip of 673.7 by 111.2 um (6.06 to 1, run r19) reached its latest
 ``cache_clk`` sink at 620.5 ps, over the 595 ps limit, with 102.2 ps of skew
-through the hierarchy.
+through the hierarchy. With a repeater halfway along each arm of the H, and
+the clock taps of the inner quarters on it, the same strip reached its
+latest sink at 544.2 ps with 45.5 ps of skew (run r21), but the static IR
+drop at its buffer macros stayed over the top's 2.5% (2.62% in run r22).
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top

@@ -38,6 +38,9 @@ r18   wbs_top     sign-off, fails     0 (latch)  0            +10.1         0   
 r19   wbs_top     route, 6.06 to 1    -7.4       n/r          +42.3         0          0         n/r
 r20   wbs_channel whole sign-off      +82.6      0            +10.0         0          0         4,849
 r20   wbs_top     whole sign-off      0 (latch)  0            +11.9         0          0 / 0     11,178
+r21   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
+r21   wbs_top     sign-off, fails     0 (latch)  0            +4.9          0          0 / 0     11,033
+r22   wbs_top     partial sign-off    0          n/r          +28.1 (FF)    0          0         n/r
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -91,3 +94,15 @@ The r20 rows come from ``make signoff`` on a clean checkout of commit
 406ddfa, with SIGNOFF PASS at both levels. The top's setup figure is the
 sign-off's own, where the lockup latches borrow within their limit, and its
 hold figure is shift mode at FF.
+
+The r21 rows come from ``make signoff`` on a clean checkout of commit
+c3db7cf, a 6 to 1 strip (673.7 by 111.2 um) with a repeater halfway along
+each arm of the ``cache_clk`` H. The top met its clock limits (544.2 ps,
+45.5 ps of skew) and failed static IR drop (3.66%), slew (four pins) and
+one crossing. Nothing of it was merged.
+
+The r22 row is commit d7b003a in a working build folder, by the flow's own
+reports after its last repair, with hold at FF. Only the sign-off's
+crossings, electrical and ir checks ran on it; the first two passed, and
+IR drop failed (2.62%). With twice the buffer macros' M5 straps (commit
+2f6b449) the ir check alone passed at 2.36%. Nothing of it was merged.
