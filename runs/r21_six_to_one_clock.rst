@@ -72,7 +72,7 @@ The partition passed (26 passed). The top failed three checks::
   SIGNOFF FAIL wbs_top (not signed off): 26 passed; failed: crossings, ir, electrical
 
 Every other check passed, among them setup (0 ps at the lockup latches),
-hold (+4.9 ps, shift mode at FF), port skew (49.4 ps against 55.6), power
+hold (+4.9 ps, shift mode at FF), `cache_clk` port skew (31.3, 35.0 and 35.3 ps at SS, TT and FF, against 55.6), power
 (140.8 mW) and DRC. Flat timing, the hold-buffer share (7.93%), the SLVT
 share (9.2% at the top), the floorplan report (channel 11.88 um, partition
 58.0% at the start and 62.6% routed) and the scan shift simulation passed.
