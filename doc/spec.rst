@@ -610,6 +610,8 @@ through the hierarchy. With a repeater halfway along each arm of the H, and
 the clock taps of the inner quarters on it, the same strip reached its
 latest sink at 544.2 ps with 45.5 ps of skew (run r21), but the static IR
 drop at its buffer macros stayed over the top's 2.5% (2.62% in run r22).
+With the macros' M5 straps at half the pitch the drop was 2.36%, and the
+top missed hold at FF at two intake inputs (run r23).
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top

@@ -41,6 +41,8 @@ r20   wbs_top     whole sign-off      0 (latch)  0            +11.9         0   
 r21   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
 r21   wbs_top     sign-off, fails     0 (latch)  0            +4.9          0          0 / 0     11,033
 r22   wbs_top     partial sign-off    0          n/r          +28.1 (FF)    0          0         n/r
+r23   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
+r23   wbs_top     sign-off, fails     0 (latch)  0            -17.6 (FF)    0          0         n/r
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -106,3 +108,8 @@ reports after its last repair, with hold at FF. Only the sign-off's
 crossings, electrical and ir checks ran on it; the first two passed, and
 IR drop failed (2.62%). With twice the buffer macros' M5 straps (commit
 2f6b449) the ir check alone passed at 2.36%. Nothing of it was merged.
+
+The r23 rows come from ``make signoff`` on a clean checkout of commit
+2f6b449, the 6 to 1 strip with the fixes of r22. Static IR drop passed at
+2.36%, and the top missed hold at FF at two intake inputs. Nothing of it
+was merged.

@@ -25,10 +25,10 @@ to 1 against the specification's 6 to 1. Six outlines have missed it. The
 last one (runs r21 and r22, not merged) met the `cache_clk` limits on a
 6.06 to 1 strip, with 544.2 ps to the latest sink and 45.5 ps of skew, but
 its top failed static IR drop at the buffer macros, 2.62% against 2.5%
-after a first fix. With twice the macros' M5 straps the ir check alone read
-2.36%, at less power than a whole sign-off reads, and no whole sign-off has
-run on it yet (`runs/r21_six_to_one_clock.rst`,
-`runs/r22_six_to_one_fixes.rst`).
+after a first fix. With twice the macros' M5 straps its whole sign-off
+(run r23) passed the drop at 2.36% and missed hold at FF by 17.6 ps at two
+intake inputs, so it is not merged (`runs/r21_six_to_one_clock.rst`,
+`runs/r22_six_to_one_fixes.rst`, `runs/r23_six_to_one_signoff.rst`).
 
 **RTL freeze** is declared on the RTL of commit f27651f. Two changes have
 been made since, each with its reason from the top's sign-off report. The
@@ -73,7 +73,7 @@ estimates. The rows of the outline also name the attempts that missed it.
 | top hold buffers and delay cells | < 10% of cell area | 7.61% at each corner | r20 |
 | `cache_clk` skew through the hierarchy | <= 100 ps | 82.4 ps at SS, 71.4 at TT, 66.5 at FF | r20 |
 | `cache_clk` insertion from the top pin | <= 595 ps | 550.5 ps at SS to the latest sink; partition pins at 323.1 to 329.5 ps against the plan's 330 | r20 |
-| outline | 6:1 strip | 596.8 x 118.8 um, 5.02:1 (not met; 673.7 x 111.2 um at 6.06:1 routed with `cache_clk` at 544.2 ps, failing static IR drop at 2.62%) | r20, r21, r22 |
+| outline | 6:1 strip | 596.8 x 118.8 um, 5.02:1 (not met; 673.7 x 111.2 um at 6.06:1 routed with `cache_clk` at 544.2 ps, missing hold at FF by 17.6 ps at two inputs) | r20, r21 to r23 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
