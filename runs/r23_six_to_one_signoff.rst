@@ -38,7 +38,27 @@ without a fast-corner round after it, so the top ends on a setup repair
 that no hold check at FF follows. The branch ``six-to-one`` now has a fifth
 round at FF after it (commit 2e80189), which has not run.
 
-The remaining checks of the top (gatesim, clocks, sdc, routing, drc and
-mutants) were still running when this record was written, and the own
-checks follow them. Nothing of this run is merged, and the strip stays at
-5.02 to 1 (``signoff/pending``, row top_aspect).
+Of the top's later checks, routing, gatesim, exceptions, clocks,
+constrained and sdc passed. DRC, mutants and the own checks were still
+running when this record was last written, and their verdicts are not
+recorded here.
+
+A fifth round at FF (commit 2e80189) was then tried in run r22's working
+build. On the flow's timer it found shift-mode hold at FF at -17.3 ps
+before the round, as sign-off did, and +30.2 ps after it. Only the
+sign-off's slack and electrical checks ran on the result::
+
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        35 of 36 items passed
+    fail setup/func/SS: -0.13222 ns (at least 0), wbf_addr[2] to
+      u_intake.u_flush_skid.g_slot[1].channel_q[0]$_DFF_P_/D; 3 of 31264 endpoints miss
+
+The input ``wbf_addr[2]`` feeds both the flush skid's address register,
+which misses hold at FF, and the channel hash into ``channel_q``, which is
+the slow corner's critical path, so the hold cells that the repair puts on
+the shared input net cost the hash its setup, and the last round at either
+corner undoes the other. The next step is delay on the address register's
+own branch (``insert_buffer -load_pins``), which the hash does not pass.
+
+Nothing of this run is merged, and the strip stays at 5.02 to 1
+(``signoff/pending``, row top_aspect).
