@@ -1,6 +1,7 @@
 source flow/wbs_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/hold.tcl
+source flow/common/hold_branches.tcl
 source flow/common/tool.tcl
 source flow/wbs_top/wiring.tcl
 
@@ -134,7 +135,27 @@ if {$corner eq "SS"} {
   size_slow_drivers $slew_target
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
-repair_hold_paths $eco_hold_margin
+# A fast-corner round after a slow-corner round puts its hold cells on the
+# failing paths' own branches first, on pins whose slow-corner setup slack
+# pays for them. In a trial of such a round on run r23's layout, the general
+# repair met hold on the two wbf_addr[2] ends of the flush skid's address
+# registers with cells on the input's shared net, and the channel hash
+# behind the same net then missed setup at SS by 132 ps at sign-off. The slow round lists the pins under 250 ps
+# of setup slack. A hold cell at SS took 2.5 to 4 times its delay at FF in
+# that run's reports, so a delay costs 4 times itself, and each pin keeps
+# 20 ps of its setup slack.
+# The general repair then takes only the ends that no branch could pay for,
+# and only to 20 ps, which the 12 to 15 ps that this timer reads better
+# than sign-off still leave met: on run r23's layout it spent 45 cells and
+# 22 resizes on five such ends, all of them 23 ps or more past zero here,
+# mostly on the channel hash's setup-critical pins.
+set setup_pin_limit 250
+if {[info exists ::env(SETUP_PINS)] && $::env(SETUP_PINS) ne ""} {
+  delay_hold_branches $eco_hold_margin $::env(SETUP_PINS) $setup_pin_limit 4 20 $hold_cells 3
+  repair_hold_paths 20
+} else {
+  repair_hold_paths $eco_hold_margin
+}
 detailed_placement
 check_placement -verbose
 
@@ -170,5 +191,8 @@ check_placement -verbose
 extract_and_time $::env(LAYOUT_DIR)/$stage.spef
 report_scenes $::env(LAYOUT_DIR)/$stage.scenes.rpt
 
+if {$corner eq "SS"} {
+  write_setup_pins $::env(LAYOUT_DIR)/$stage.setup_pins $setup_pin_limit
+}
 write_hold_record $::env(LAYOUT_DIR)/$stage.cells $::env(LAYOUT_DIR)/$::env(FROM_STAGE).cells $before $stage
 save_stage $stage

@@ -136,6 +136,9 @@ ECO_FROM_eco2 := eco1
 ECO_FROM_eco3 := eco2
 ECO_FROM_eco4 := eco3
 ECO_FROM_eco5 := eco4
+# the last fast-corner round keeps its hold cells off the pins that the slow
+# corner's round before it left short of setup slack
+ECO_SETUP_eco5 := eco4
 # the clock gates of late port registers are sized on the first repair only
 ECO_GATES_eco1 := 1
 $(TOP_DIR)/eco1.hash: private SETTINGS = GATE_SIZING=1
@@ -143,11 +146,12 @@ $(TOP_DIR)/eco1.hash: $(TOP_DIR)/route.odb
 $(TOP_DIR)/eco2.hash: $(TOP_DIR)/eco1.odb
 $(TOP_DIR)/eco3.hash: $(TOP_DIR)/eco2.odb
 $(TOP_DIR)/eco4.hash: $(TOP_DIR)/eco3.odb
+$(TOP_DIR)/eco5.hash: private SETTINGS = SETUP_PINS=eco4
 $(TOP_DIR)/eco5.hash: $(TOP_DIR)/eco4.odb
 $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).hash): $(TOP_TIMING) flow/wbs_top/wiring.tcl flow/wbs_top/eco.tcl \
-  flow/wbs_top/clock_tree.tcl flow/wbs_top/gate_sizing.tcl
+  flow/common/hold_branches.tcl flow/wbs_top/clock_tree.tcl flow/wbs_top/gate_sizing.tcl
 $(foreach stage,$(ECO_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.hash
-	$(call layout,flow/wbs_top/eco.tcl,$(@D),$(@D)/$*.log,STAGE=$* CORNER=$(ECO_CORNER_$*) FROM_STAGE=$(ECO_FROM_$*) GATE_SIZING=$(or $(ECO_GATES_$*),0) $(TOP_MODES))
+	$(call layout,flow/wbs_top/eco.tcl,$(@D),$(@D)/$*.log,STAGE=$* CORNER=$(ECO_CORNER_$*) FROM_STAGE=$(ECO_FROM_$*) GATE_SIZING=$(or $(ECO_GATES_$*),0) SETUP_PINS=$(if $(ECO_SETUP_$*),$(@D)/$(ECO_SETUP_$*).setup_pins) $(TOP_MODES))
 	@grep -h -e '^eco:' -e '^route:' $(@D)/$*.log
 	@cat $(@D)/$*.before.rpt $(@D)/$*.scenes.rpt
 
