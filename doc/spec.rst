@@ -422,12 +422,24 @@ level for functional hold. The project's own script counts the share at
 each level and corner.
 
 The top's last hold repair runs on the routed layout with extracted
-parasitics, one corner a session: SS, TT, FF and then SS again for setup. With
-the three corners loaded together, the fast corner took part of the slow
-corner's delays and showed shift-mode hold met on ends that missed by 40 ps.
-The fast corner aims
-30 ps past zero and the others 20 ps, because the last slow-corner repair
-resizes cells on the intake inputs and takes up to 10 ps of fast-corner hold.
+parasitics, one corner a session: SS, TT, FF, SS again for setup, and FF
+again for the hold that the second slow-corner round took. With the three
+corners loaded together, the fast corner took part of the slow corner's
+delays and showed shift-mode hold met on ends that missed by 40 ps. The
+fast corner aims 30 ps past zero and the others 20 ps, because the
+slow-corner repair resizes cells on the intake inputs and takes up to 10 ps
+of fast-corner hold. On the 6 to 1 strip that resizing left two intake
+inputs 17.6 ps short of hold at FF (run r23). A session of one corner sees
+no other corner's setup slack, so the last fast-corner round reads a list
+of the pins that the slow round before it left under 250 ps of setup
+slack. It puts each hold cell in front of the failing path's input pin
+nearest its end whose slow-corner slack can pay for the cell, taken as four
+times the setup slack the cell takes from that pin at FF, with 20 ps kept,
+so the cell delays that branch alone. The general repair then takes only
+the ends that no branch could pay for, to 20 ps. In a trial on run r23's
+layout, the general repair alone met that hold with cells on the shared
+input net and on the channel hash behind it, which then missed setup at SS
+by 132 ps.
 In shift mode the west trees reach ``scan_clk`` through chains of delay
 buffers, which speed up more at FF than the long ``cache_clk`` trunk wires, so
 the paths from the register file into the rate controller need their hold
@@ -607,8 +619,8 @@ and wide, at an aspect of 0.44 and the same 58% utilization, or 135.3 by
 60.8 um, which still covers the 56.1 um blocks of ``fakeregfile_64x64``
 beside it. The south band has 16 rows, because the hold repair of the
 channel ports at FF left router violations in eight. The strip is then
-673.7 by 111.2 um (6.06 to 1), and its ``cache_clk`` trunk and H-tree are
-longer (see the clock plan).
+673.7 by 111.2 um (6.06 to 1, run r24), and its ``cache_clk`` trunk and
+H-tree are longer (see the clock plan).
 
 The register file and the rate controller are fenced in the west end, clear
 of ``u_channel0``. The fence is as wide as the west end and hangs from the top
@@ -668,9 +680,13 @@ partition pin are about 600 um of wire rather than 450. Each arm of the H
 therefore has a repeater halfway between the centre and its pair buffer,
 because the unrepeated arms, with the centre driving both and each pair
 buffer 250 um of wire, took 0.51 ps/um against 0.35 ps/um on the repeated
-trunk. The routed top reaches the partition pins at 351.6 to 361.1 ps, over
-the budget of 330 ps, and its latest sink at 544.2 ps, within the limit,
-because the partition takes 173.5 ps inside (run r21). The skew limits are
+trunk. The routed top reaches the partition pins at 359.1 to 369.1 ps, over
+the budget of 330 ps, and its latest sink, a top register, at 561.0 ps,
+within the limit, with 54.7 ps of skew through the hierarchy (run r24). The
+partitions' registers end by 528.5 ps, because a partition takes at most
+173.5 ps inside. The global router keeps the double-width rule on
+the trunk and H but drops it on the four nets from the pair buffers to the
+partition pins, to reduce congestion, as its log says. The skew limits are
 80 ps per domain inside a partition and 100 ps for ``cache_clk`` through the
 hierarchy. Port budgets count from the mean clock arrival at the port
 registers, so the port registers of each interface are clocked within 5% of
@@ -712,7 +728,10 @@ The buffer macros' M5 straps meet the grid where they cross the M6 straps,
 which stand 10.8 um apart. A macro is 28 um high, so it crosses two VDD
 straps or three as the rows fall, and with two the upper macros dropped
 3.66% (run r21). The M6 straps therefore start 1 um above the lowest
-macro, so that both macro rows cross three.
+macro, so that both macro rows cross three. The macros' M5 straps stand
+1.08 um apart, from 0.46 um, rather than 2.16 um: with the wider pitch every
+macro was still the worst node of the drop, at 2.62% on VDD (run r22), and
+with the narrower one the drop was 2.36% (run r23).
 
 The top has the same M1 and M2 rails. Joined straight from M1 to M5, the
 grid's V1 arrays ended their M2 2 nm past the outer cuts, and the kit's rules

@@ -486,7 +486,9 @@ at every visit. The figures are those of the table above.
 
 The figures below come from the sign-off coverage and mutant checks of both
 levels' whole sign-offs in run r20 (commit 406ddfa, 32 descriptors), with the
-full bench and its departure tries. They equal the figures of run r15
+full bench and its departure tries. The same checks in run r24 (commit
+d447bcd, the 6 to 1 strip, same RTL) gave the same figures and the same
+verdict for every mutant. They equal the figures of run r15
 (commit 806e89d, 34 descriptors) and of the earlier runs, and the
 mutants drawn and their verdicts are those of the same checks on commit
 cacea8a, before the departure tries were added. Lines and branches count
@@ -670,7 +672,8 @@ A pass, a time-out, a crash, a missing input or a damage that cannot be made
 fails the case. Continuous integration runs the floorplan check's case on
 the partition that its own flow placed, and the equivalence case on its
 placed netlist. The messages in the table are those of ``make check-cases``
-on the build of run r20, where all 13 cases failed as expected.
+on the build of run r24, where all 13 cases failed as expected, as they
+had on the build of run r20.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +692,7 @@ on the build of run r20, where all 13 cases failed as expected.
      - ``cache_clk`` skew and insertion from the top pin, across both levels
      - routed top with the first trunk repeater after the clock mux
        (``cache_clk_trunk0``) made a BUFx2 (``clock_report_top_weak_trunk_root``)
-     - ``MISS cache_clk insertion 605.6 ps over the limit of 595.0``
+     - ``MISS cache_clk insertion 612.6 ps over the limit of 595.0``
    * - ``scripts/hold_share.tcl``
      - hold buffers and delay cells over cell area, per corner
      - routed partition with one buffer named as the hold repair names its
@@ -807,7 +810,9 @@ from a clean checkout, every own check passed, flat timing at every corner
 in both modes and the clock report at SS among them (``cache_clk`` at
 579.5 ps to the latest sink, 83.3 ps of skew through the hierarchy). On the
 routed top of run r20, at 32 descriptors and from a clean checkout, every
-own check passed again (550.5 ps and 82.4 ps).
+own check passed again (550.5 ps and 82.4 ps), and so it did on the 6 to 1
+strip of run r24 (561.0 ps and 54.7 ps), where the clock report notes the
+partition pins at 359.1 to 369.1 ps, over the plan's 330 ps.
 
 The scan shift testbench of the top reads only the flop count in each
 chain's header line, not the element lines, and compares the last

@@ -43,6 +43,8 @@ r21   wbs_top     sign-off, fails     0 (latch)  0            +4.9          0   
 r22   wbs_top     partial sign-off    0          n/r          +28.1 (FF)    0          0         n/r
 r23   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
 r23   wbs_top     sign-off, fails     0 (latch)  0            -17.6 (FF)    0          0         n/r
+r24   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
+r24   wbs_top     whole sign-off      0 (latch)  0            +14.5         0          0 / 0     11,613
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -113,3 +115,9 @@ The r23 rows come from ``make signoff`` on a clean checkout of commit
 2f6b449, the 6 to 1 strip with the fixes of r22. Static IR drop passed at
 2.36%, and the top missed hold at FF at two intake inputs. Nothing of it
 was merged.
+
+The r24 rows come from ``make signoff`` on a clean checkout of commit
+d447bcd, the 6 to 1 strip of r23 with a last fast-corner round that puts
+its hold cells on the failing paths' own branches, with SIGNOFF PASS at
+both levels. The top's setup figure is the sign-off's own, where the lockup
+latches borrow within their limit, and its hold figure is shift mode at FF.

@@ -13,22 +13,25 @@ top logic.
 
 ![routed top](runs/wbs_top_route.png)
 
-**Status: SIGNOFF PASS at both levels, with one target missed.**
-`make signoff` from a clean checkout of commit 406ddfa into an empty build
-folder (run r20) gives SIGNOFF PASS for the partition `wbs_channel` and for
-the top `wbs_top`, and every own check passes. The top's whole sign-off now judges power and static IR drop,
-since each channel's buffer is built of the `fakeregfile_64x64` macros that
-the specification's power limit rates (32 descriptors, run r18), and the top
-grid's M8 and M9 straps stand at 10.8 um to keep the drop under 2.5%. One
-target is still missed and stands in `signoff/pending`: the outline is 5.02
-to 1 against the specification's 6 to 1. Six outlines have missed it. The
-last one (runs r21 and r22, not merged) met the `cache_clk` limits on a
-6.06 to 1 strip, with 544.2 ps to the latest sink and 45.5 ps of skew, but
-its top failed static IR drop at the buffer macros, 2.62% against 2.5%
-after a first fix. With twice the macros' M5 straps its whole sign-off
-(run r23) passed the drop at 2.36% and missed hold at FF by 17.6 ps at two
-intake inputs, so it is not merged (`runs/r21_six_to_one_clock.rst`,
-`runs/r22_six_to_one_fixes.rst`, `runs/r23_six_to_one_signoff.rst`).
+**Status: SIGNOFF PASS at both levels on the 6 to 1 strip.**
+`make signoff` from a clean checkout of commit d447bcd into an empty build
+folder (run r24) gives SIGNOFF PASS for the partition `wbs_channel` and for
+the top `wbs_top`, and every own check passes. The strip is 673.7 by 111.2
+um (6.06 to 1): the partitions are low and wide (135.3 by 60.8 um), each arm
+of the `cache_clk` H has a repeater halfway, the top grid's M6 straps are
+aligned to the buffer macro rows with the macros' M5 straps at 1.08 um, and
+the last fast-corner repair round puts its hold cells on the failing paths'
+own branches, clear of the slow corner's setup-critical pins. Every target
+of the specification is met. Two items of the plan stand in
+`signoff/pending` with the run's figures: the top's trunk and tree reach the
+partition pins at 359.1 to 369.1 ps against the plan's budget of 330 ps
+(the specification's 595 ps to every sink is met at 561.0 ps), and the
+global router drops the trunk's double-width rule on the four nets from the
+pair buffers to the partition pins. The records of the 6 to 1 attempts are
+`runs/r21_six_to_one_clock.rst`, `runs/r22_six_to_one_fixes.rst`,
+`runs/r23_six_to_one_signoff.rst` and `runs/r24_six_to_one_signoff.rst`;
+the 5.02 to 1 strip of run r20 also passed, and its record stays in
+`runs/r20_clean_signoff.rst`.
 
 **RTL freeze** is declared on the RTL of commit f27651f. Two changes have
 been made since, each with its reason from the top's sign-off report. The
@@ -41,43 +44,43 @@ from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures of both levels are from run r20, `make signoff` from a clean
-checkout of commit 406ddfa into an empty build folder: the sign-off command
+Figures of both levels are from run r24, `make signoff` from a clean
+checkout of commit d447bcd into an empty build folder: the sign-off command
 on each level and the project's own checks on extracted parasitics of both
 levels. Figures that rest on the SRAMs' typical-only timing model are
-estimates. The rows of the outline also name the attempts that missed it.
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| partition setup, every mode and corner | WNS >= 0 | +82.6 ps, TNS 0 | r20 |
-| partition hold, SS / TT / FF, both modes | >= 0 | +10.0 ps worst, shift at FF (sign-off) | r20 |
-| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r20 |
-| partition skew per domain | <= 80 ps | 15.3 ps `cache_clk`, 7.6 ps `ch_clk` (SS) | r20 |
-| partition insertion delay | <= 350 ps (design target 200) | 170.8 ps `cache_clk`, 134.4 ps `ch_clk` (SS, worst sink) | r20 |
-| partition starting utilization | 58% | 58.1% (62.2% routed) | r20 |
-| partition static IR drop | <= 0.5% | 0.19% (sign-off) | r20 |
-| SLVT share | <= 28% of cells | 0.4% partition, 6.2% top | r20 |
-| plain channels between partitions | <= 12 um | 11.88 um | r20 |
-| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | 0 ps at the lockup latches, which borrow within their limit; output setup +106.4 ps (estimate) | r20 |
-| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +11.9 ps worst, shift at FF (estimate) | r20 |
-| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 40.5 ps at SS, 36.6 at TT, 35.7 at FF | r20 |
-| top setup, flat across both levels, SS / TT / FF | WNS >= 0 | met (estimate) | r20 |
-| top hold, flat, functional, SS / TT / FF | >= 0 | +52.4 / +29.4 / +17.1 ps (estimate) | r20 |
-| top hold, flat, shift, SS / TT / FF | >= 0 | +37.0 / +22.6 / +10.7 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r20 |
-| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r20 |
-| top global route | no overflow | none | r20 |
-| top detailed route | no violations | none after every repair stage | r20 |
-| top DRC (sign-off deck) | no rule beyond a stock block's | pass | r20 |
-| top power (sign-off, workload at TT) | judged with 1.2 mW a buffer macro | 139.8 mW (estimate) | r20 |
-| top static IR drop | <= 2.5% | 2.44% VDD, 2.15% VSS (estimate) | r20 |
-| top hold buffers and delay cells | < 10% of cell area | 7.61% at each corner | r20 |
-| `cache_clk` skew through the hierarchy | <= 100 ps | 82.4 ps at SS, 71.4 at TT, 66.5 at FF | r20 |
-| `cache_clk` insertion from the top pin | <= 595 ps | 550.5 ps at SS to the latest sink; partition pins at 323.1 to 329.5 ps against the plan's 330 | r20 |
-| outline | 6:1 strip | 596.8 x 118.8 um, 5.02:1 (not met; 673.7 x 111.2 um at 6.06:1 routed with `cache_clk` at 544.2 ps, missing hold at FF by 17.6 ps at two inputs) | r20, r21 to r23 |
+| partition setup, every mode and corner | WNS >= 0 | +84.1 ps, TNS 0 | r24 |
+| partition hold, SS / TT / FF, both modes | >= 0 | +8.2 ps worst, shift at FF (sign-off) | r24 |
+| partition hold buffers and delay cells | < 8% of cell area | 1.23% at each corner | r24 |
+| partition skew per domain | <= 80 ps | 12.3 ps `cache_clk`, 6.0 ps `ch_clk` (SS) | r24 |
+| partition insertion delay | <= 350 ps (design target 200) | 173.5 ps `cache_clk`, 139.8 ps `ch_clk` (SS, worst sink) | r24 |
+| partition starting utilization | 58% | 58.0% (62.6% routed) | r24 |
+| partition static IR drop | <= 0.5% | 0.21% (sign-off) | r24 |
+| SLVT share | <= 28% of cells | 0.2% partition, 8.3% top | r24 |
+| plain channels between partitions | <= 12 um | 11.88 um | r24 |
+| top setup, every mode and corner (sign-off, partition by its views) | WNS >= 0 | 0 ps at the lockup latches, which borrow within their limit; output setup +116.3 ps (estimate) | r24 |
+| top hold, SS / TT / FF, both modes (sign-off) | >= 0 | +14.5 ps worst, shift at FF (estimate) | r24 |
+| top port registers within 5% of their mean | <= 55.6 ps (`cache_clk`) | 29.6 ps at SS, 30.4 at TT, 31.1 at FF | r24 |
+| top setup, flat across both levels, SS / TT / FF | WNS >= 0 | met (estimate) | r24 |
+| top hold, flat, functional, SS / TT / FF | >= 0 | +54.3 / +32.7 / +18.3 ps (estimate) | r24 |
+| top hold, flat, shift, SS / TT / FF | >= 0 | +44.1 / +25.8 / +11.6 ps, scan flops' D pins untimed while `scan_en` is 1 (estimate) | r24 |
+| top slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | pass | r24 |
+| top global route | no overflow | none (4,576 gcell edges over the router's derated capacity, all with free tracks) | r24 |
+| top detailed route | no violations | none after every repair stage | r24 |
+| top DRC (sign-off deck) | no rule beyond a stock block's | pass | r24 |
+| top power (sign-off, workload at TT) | judged with 1.2 mW a buffer macro | 142.1 mW (estimate) | r24 |
+| top static IR drop | <= 2.5% | 2.36% VDD, 2.16% VSS (estimate) | r24 |
+| top hold buffers and delay cells | < 10% of cell area | 8.01% at each corner | r24 |
+| `cache_clk` skew through the hierarchy | <= 100 ps | 54.7 ps at SS, 43.5 at TT, 40.4 at FF | r24 |
+| `cache_clk` insertion from the top pin | <= 595 ps | 561.0 ps at SS to the latest sink; partition pins at 359.1 to 369.1 ps, over the plan's 330 (`signoff/pending`) | r24 |
+| outline | 6:1 strip | 673.7 x 111.2 um, 6.06:1 | r24 |
 | lookup answer, first beat | 6 and 7 cycles | asserted on every lookup of every testbench run | bench |
 | intake, both ports on different channels | >= 990 lines per 1000 cycles | 1000 | bench, workload |
 | link on a saturated channel | >= 495 lines per 1000 `ch_clk` cycles | 499 | bench, workload |
-| cells | about 24,000 per partition, 17,000 top | 22,715 partition, 36,710 top (synthesized, as the sign-off counts) | r20 |
+| cells | about 24,000 per partition, 17,000 top | 22,715 partition, 36,710 top (synthesized, as the sign-off counts) | r24 |
 
 ## Documents
 
