@@ -21,8 +21,11 @@ um (6.06 to 1): the partitions are low and wide (135.3 by 60.8 um), each arm
 of the `cache_clk` H has a repeater halfway, the top grid's M6 straps are
 aligned to the buffer macro rows with the macros' M5 straps at 1.08 um, and
 the last fast-corner repair round puts its hold cells on the failing paths'
-own branches, clear of the slow corner's setup-critical pins. Every target
-of the specification is met. Two items of the plan stand in
+own branches, clear of the slow corner's setup-critical pins. Every limit
+in the table below is met; the cell counts are the specification's estimates,
+not limits, and the top's 36,710 synthesized cells stand well above its
+estimate of 17,000 (see `signoff/pending`, row lock_cells). Two items of the
+plan stand in
 `signoff/pending` with the run's figures: the top's trunk and tree reach the
 partition pins at 359.1 to 369.1 ps against the plan's budget of 330 ps
 (the specification's 595 ps to every sink is met at 561.0 ps), and the
