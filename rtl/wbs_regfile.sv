@@ -45,6 +45,7 @@ module wbs_regfile
   logic finish;
   logic error;
   logic config_write;
+  logic write_access;
   logic snapshot_start;
   logic [31:0] read_data;
   logic [31:0] config_read;
@@ -91,7 +92,9 @@ module wbs_regfile
 
   // transfer control
   // The outputs are registered, so a transfer is decided in its setup cycle
-  // and completes in its first access cycle unless it has to wait.
+  // and completes in its first access cycle unless it has to wait. A write
+  // takes effect only at the next edge, which APB4 makes its access edge, and
+  // an APB reset between the two phases clears write_access and abandons it.
   assign transfer_open = apb_psel & ~apb_pready;
   assign config_busy = config_toggle ^ config_ack_sync;
   assign snapshot_busy = snapshot_toggle ^ snapshot_ack_sync;
@@ -134,25 +137,27 @@ module wbs_regfile
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
+      write_access <= 1'b0;
     end else begin
       apb_pready <= finish;
       apb_pslverr <= error;
       apb_prdata <= read_data;
+      write_access <= config_write;
     end
   end
 
   // configuration registers
-  // A write takes effect at the edge that raises pready, together with the
-  // toggle of its push. Only an APB reset changes the held values while a push
-  // may be crossing, and the cache side samples them within three cache_clk
-  // cycles of the toggle, well before the next apb_clk edge.
+  // A write takes effect at its access edge, together with the toggle of its
+  // push. Only an APB reset changes the held values while a push may be
+  // crossing, and the cache side samples them within three cache_clk cycles
+  // of the toggle, well before the next apb_clk edge.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       target <= {CHANNELS{TARGET_RESET}};
       gain <= {CHANNELS{GAIN_RESET}};
       floor <= {CHANNELS{FLOOR_RESET}};
       ceil <= {CHANNELS{CEIL_RESET}};
-    end else if (config_write) begin
+    end else if (write_access) begin
       case (register_index[1:0])
         REG_TARGET[1:0]: begin
           if (apb_pstrb[0]) begin
@@ -184,28 +189,44 @@ module wbs_regfile
   // push to cache_clk
   // Every push carries all four channels. One is owed after an APB reset, and
   // the cache side asks for one after its own reset through config_stale,
-  // which also covers a cache reset too short for cache_running to see.
-  assign push_start = ~config_busy & (config_write | push_pending | (config_stale_sync & cache_running));
+  // which also covers a cache reset too short for cache_running to see. An
+  // owed push waits while a write is between its phases, so that the write's
+  // own push finds the handshake idle.
+  assign push_start = ~config_busy
+                    & (write_access | (~config_write & (push_pending | (config_stale_sync & cache_running))));
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      config_toggle <= 1'b0;
       push_pending <= 1'b1;
     end else if (push_start) begin
-      config_toggle <= ~config_toggle;
       push_pending <= 1'b0;
+    end
+  end
+
+  // The toggles keep their value through an APB reset while the cache side
+  // runs, because a change would read as a request there. They are reset only
+  // while the cache side is in reset as well, which sets them at power-up.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n && !cache_running) begin
+      config_toggle <= 1'b0;
+    end else if (apb_rst_n && push_start) begin
+      config_toggle <= ~config_toggle;
     end
   end
 
   // status snapshot request
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (!apb_rst_n && !cache_running) begin
       snapshot_toggle <= 1'b0;
+    end else if (apb_rst_n && snapshot_start) begin
+      snapshot_toggle <= ~snapshot_toggle;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
       snapshot_requested <= 1'b0;
     end else begin
-      if (snapshot_start) begin
-        snapshot_toggle <= ~snapshot_toggle;
-      end
       if (finish) begin
         snapshot_requested <= 1'b0;
       end else if (snapshot_start) begin

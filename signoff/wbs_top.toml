@@ -51,7 +51,7 @@ reason = "upper two byte lanes, since no writable register has a bit above 15"
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the registered pready tracks the phase. A transfer is decided in its setup cycle while pready is 0, and pready rises in the access cycle that APB4 always places next"
+reason = "the registered pready and write_access track the phase. A transfer is decided in its setup cycle while pready is 0, and a write takes effect at the next edge, which APB4 makes its access edge. An APB reset between the two phases clears write_access, so the abandoned write has no effect"
 
 [[macro]]
 name = "wbs_channel"
@@ -105,7 +105,7 @@ reason = "the top's cache reset, a level that fails snapshot reads while the cac
 scheme = "qualified"
 from = ["u_control.u_regfile.target", "u_control.u_regfile.gain", "u_control.u_regfile.floor", "u_control.u_regfile.ceil"]
 to = ["u_control.u_rate_ctrl.work_target", "u_control.u_rate_ctrl.work_gain", "u_control.u_rate_ctrl.work_floor", "u_control.u_rate_ctrl.work_ceil"]
-reason = "configuration words, written only with a push toggle and held until its acknowledge returns, loaded when the synchronized toggle changes"
+reason = "configuration words, written at the access edge of a write together with its push toggle and held until the acknowledge returns, loaded when the synchronized toggle changes. The cache side loads within three cache_clk cycles of a toggle, before the next apb_clk edge, so an APB reset sets them only after any push in flight has been loaded, and its values cross with the push owed after it"
 
 [[crossing]]
 scheme = "qualified"
@@ -142,7 +142,7 @@ reason = "assertion through the release gate straight to the partition's synchro
 scheme = "other"
 from = ["apb_rst_n"]
 to = ["u_control.u_regfile.*"]
-reason = "assertion through the release gate into the register file's synchronous resets, and the 4-cycle minimum reset settles a register that misses the first edge. Release waits for the synchronizer"
+reason = "assertion through the release gate into the register file's synchronous resets, and the 4-cycle minimum reset settles a register that misses the first edge. The push and snapshot toggles keep their value in an APB reset and are reset only while the register file also sees the cache reset, so a toggle that misses an edge starts no request of its own while the cache side runs. Release waits for the synchronizer"
 
 # scan paths in functional mode
 [[crossing]]
