@@ -842,7 +842,7 @@ ruleset meta_creq: boolean; meta_wr: boolean do
 #endif
     second_beat := wire = WIRE_BEAT0;
     load := read_enable & (wr_seen / 2 != load_ptr) & (!held_full | second_beat);
-    start := !ch_rst & held_full & !second_beat & link_credits > 0;
+    start := !ch_rst & held_full & !second_beat & link_credits > 0 & !read_clear;
     sent := !ch_rst & wire = WIRE_BEAT1 & wire_counted;
     old_held := held;
 
@@ -901,7 +901,7 @@ ruleset meta_creq: boolean; meta_wr: boolean do
       held_full := true;
       held_counted := true;
     else
-      if second_beat then
+      if second_beat | read_clear then
         held_full := false;
         undefine held;
       end;
@@ -916,7 +916,7 @@ ruleset meta_creq: boolean; meta_wr: boolean do
     elsif start then
       wire := WIRE_BEAT0;
       wire_word := old_held[0];
-      wire_counted := held_counted & !read_clear;
+      wire_counted := held_counted;
     elsif second_beat then
       wire := WIRE_BEAT1;
       wire_word := old_held[1];

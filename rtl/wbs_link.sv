@@ -38,7 +38,7 @@ module wbs_link
   logic                      credit_in;
   logic [CREDIT_COUNT_W-1:0] credits;
 
-  assign start = ch_rst_n && held_full && !second_beat && (credits != '0);
+  assign start = ch_rst_n && held_full && !second_beat && (credits != '0) && !read_clear;
   assign send = start || (ch_rst_n && second_beat);
   assign load = read_enable && line_ready && (!held_full || second_beat);
 
@@ -48,6 +48,8 @@ module wbs_link
   assign sent = ch_rst_n && ch_valid && !ch_first && wire_counted;
 
   // line register
+  // A line that has not started when the FIFO clear arrives is dropped, since
+  // the cache side has already forgotten its bank and would not wait for it.
   wbs_clock_gate u_held_gate (
     .clk         (ch_clk),
     .enable      (load),
@@ -70,7 +72,7 @@ module wbs_link
       held_full <= 1'b1;
       held_counted <= 1'b1;
     end else begin
-      if (second_beat) begin
+      if (second_beat || read_clear) begin
         held_full <= 1'b0;
       end
       if (read_clear) begin
@@ -108,7 +110,7 @@ module wbs_link
       second_beat <= start;
       ch_valid <= start || second_beat;
       if (start) begin
-        wire_counted <= held_counted && !read_clear;
+        wire_counted <= held_counted;
         ch_first <= 1'b1;
         ch_class <= held_class;
       end else begin
