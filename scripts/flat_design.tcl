@@ -57,23 +57,23 @@ proc partition_crossings {} {
   }
 }
 
-# The port budgets count from the mean clock arrival at the registers, which
-# only a mode with a scene can measure, so the constraints come after the scenes.
-# The top's sign-off sees each partition as a macro, so its port budgets count
-# from the mean clock arrival at the top's own registers. The partitions'
-# clock pins are held at 0 while the constraints are read, which leaves their
-# registers out of that mean here as well, and are released after.
+# The port budgets count from the mean clock arrival at the port registers of
+# each interface, which only a mode with a scene can measure, so the
+# constraints come after the scenes. The intake, lookup and APB port registers
+# are top registers, and the channel port registers sit in the partitions on
+# ch_clk. The partitions' cache_clk pins are held at 0 while the constraints
+# are read, which leaves their cache_clk registers out of the cache_clk mean,
+# and are released after. Their ch_clk pins are left alone, so each ch_clkK
+# mean takes in its channel's port registers.
 source flow/common/stage.tcl
 set partition_clock_drivers {}
 foreach instance $partitions {
-  foreach name {cache_clk ch_clk} {
-    set net [get_nets -of_objects [get_pins $instance/$name]]
-    set driver [get_pins -quiet -of_objects $net -filter {direction == output}]
-    if {[llength $driver] != 1} {
-      error "flat: $instance/$name has [llength $driver] drivers, not one"
-    }
-    lappend partition_clock_drivers $driver
+  set net [get_nets -of_objects [get_pins $instance/cache_clk]]
+  set driver [get_pins -quiet -of_objects $net -filter {direction == output}]
+  if {[llength $driver] != 1} {
+    error "flat: $instance/cache_clk has [llength $driver] drivers, not one"
   }
+  lappend partition_clock_drivers $driver
 }
 foreach mode {func shift} {
   set_mode $mode

@@ -2,7 +2,7 @@ LAYOUT_CASES_DIR := $(BUILD_DIR)/cases/layout
 LAYOUT_CASE_TIMEOUT ?= 1800
 LAYOUT_CASES := clock_report_renamed_ch_clk clock_report_top_weak_trunk_root hold_share_unrecorded_buffer \
   hold_share_delay_cells slvt_every_second floorplan_channel2_east flat_timing_scan_enable_unextracted \
-  check_floorplan_ch_valid_north
+  flat_timing_channel_input_slow check_floorplan_ch_valid_north
 LAYOUT_CASE_TARGETS := $(addprefix case-,$(LAYOUT_CASES))
 
 .PHONY: cases-layout $(LAYOUT_CASE_TARGETS)
@@ -97,6 +97,16 @@ case-flat_timing_scan_enable_unextracted: CASE_CHECK = $(call case_layout,$*,scr
   TOP_SPEF=$(LAYOUT_CASES_DIR)/$*/wbs_top.spef PARTITION_SPEF=$(CHANNEL_VIEW_DIR)/wbs_channel_SS.spef \
   FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC))
 case-flat_timing_scan_enable_unextracted: CASE_PATTERN = flat: [0-9]+ loaded drivers in func without parasitics
+
+# flat timing: a channel input whose top wire takes more than its budget leaves
+case-flat_timing_channel_input_slow: CASE_INPUTS = $(TOP_DIR)/final.v $(CHANNEL_DIR)/final.v \
+  $(TOP_VIEW_DIR)/wbs_top_SS.spef $(CHANNEL_VIEW_DIR)/wbs_channel_SS.spef
+case-flat_timing_channel_input_slow: CASE_DAMAGE = SPEF_FILE=$(TOP_VIEW_DIR)/wbs_top_SS.spef
+case-flat_timing_channel_input_slow: CASE_CHECK = $(call case_layout,$*,scripts/flat_timing.tcl,CORNER=SS \
+  TOP_NETLIST=$(TOP_DIR)/final.v PARTITION_NETLIST=$(CHANNEL_DIR)/final.v \
+  TOP_SPEF=$(LAYOUT_CASES_DIR)/$*/wbs_top.spef PARTITION_SPEF=$(CHANNEL_VIEW_DIR)/wbs_channel_SS.spef \
+  FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC))
+case-flat_timing_channel_input_slow: CASE_PATTERN = ^func_SS +ch_clk0 +-[0-9]
 
 # partition floorplan check, which runs in the open tool as in continuous integration
 case-check_floorplan_ch_valid_north: CASE_INPUTS = $(CHANNEL_DIR)/floorplan.def
