@@ -161,8 +161,8 @@ A channel controller must meet the following, each given in full in the
 Interface specification:
 
 * never have more than 32 link credits outstanding,
-* drop ``bank_idle`` for a bank within 8 ``ch_clk`` cycles after the last
-  beat of a line to that bank, if it will show the bank busy,
+* drop ``bank_idle`` for a bank within 8 ``ch_clk`` cycles and within 10 ns
+  after the last beat of a line to that bank, if it will show the bank busy,
 * space read-latency reports at least 16 ``ch_clk`` cycles apart, or accept
   that closer ones may be dropped,
 * accept a line a second time with the same data after a channel reset.

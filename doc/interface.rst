@@ -378,8 +378,9 @@ The link sends a line as two beats in consecutive ``ch_clkK`` cycles with
 ``chK_valid`` at 1: beat 0 with ``chK_first`` at 1, then beat 1 with
 ``chK_first`` at 0. ``chK_addr`` and ``chK_class`` are the same on both beats.
 The next line may start in the cycle after beat 1. When ``chK_valid`` is 0 the
-other ``chK_`` outputs hold their last values. A line is not split by a gap,
-and a superseded copy is not sent.
+other ``chK_`` outputs hold their last values, except that a channel reset
+clears ``chK_first`` and ``chK_class``. A line is not split by a gap, and a
+copy superseded before its issue is not sent.
 
 A line starts only when the link holds a credit. The credit counter goes up
 by one in each cycle in which ``chK_credit`` is 1 and down by one at each line
@@ -398,7 +399,7 @@ Controller contract
 bank ``b``. It is registered at the partition port and crosses into
 ``cache_clk`` through one synchronizer per bit. A controller that will show
 bank ``b`` busy after receiving a line for it must drop ``chK_bank_idle[b]``
-within 8 ``ch_clkK`` cycles after beat 1 of that line. A controller that keeps
+within 8 ``ch_clkK`` cycles and within 10 ns after beat 1 of that line. A controller that keeps
 the bank idle is allowed, and the bank is then released by the pending hold
 alone.
 
@@ -669,17 +670,20 @@ Reset of one domain
        answer. Latency reports that arrive during the reset may be lost. The
        credit counters of the links are kept.
    * - ``ch_rst_nK``
-     - The link of channel K stops at the next ``ch_clkK`` edge, and its
-       credit counter, line register, output register and port registers are
-       cleared (the bank idle register to 0). No line is lost. The descriptors
+     - The link of channel K stops at the next ``ch_clkK`` edge. Its credit
+       counter and port registers are cleared (the bank idle register to 0),
+       its line register is emptied, and ``chK_valid``, ``chK_first`` and
+       ``chK_class`` become 0, while ``chK_addr`` and ``chK_data`` keep their
+       values. No line is lost. The descriptors
        survive, every line in the crossing FIFO or issued is issued again
        after the reset, and a shadowed copy is freed instead. A line that left
        before the reset but whose departure the cache side had not seen is
        sent a second time with the same data. A line cut between its beats by
        the reset is sent again whole, and the controller must discard the cut
        beat. Latency reports that arrive during the reset, or before the
-       handshake after it has ended, may be lost. Intake and lookup go on,
-       and the other channels are not affected.
+       handshake after it has ended, may be lost. Lookup and the other
+       channels' links go on. A port whose next line is for channel K waits
+       once K has no intake credit, and the lines behind it wait too.
    * - ``apb_rst_n``
      - The configuration registers return to their reset values, and the
        push after the reset gives the working copies those values too. An
