@@ -300,8 +300,9 @@ that channel.
 When both ports have a line for the same channel in the same cycle and the
 addresses are equal, the line whose beat 1 was accepted first goes first. If
 both beats 1 were accepted at the same edge, the flush line goes first, so
-the demand copy ends as the newest. For different addresses the ports
-alternate, and the first tie after a cache reset goes to the demand port.
+the demand copy ends as the newest. For different addresses each channel
+passes its priority to the other port at each tie, and the first tie after a
+cache reset goes to the demand port.
 
 Lookup
 ------
@@ -366,7 +367,8 @@ of newness:
 2. the write staging of the channel, until the top registers ``in_commit``,
 3. the descriptors of the partition that are committed and not shadowed,
    issued ones included, until the cache side has seen their line leave the
-   link.
+   link. A lookup accepted three or more ``cache_clk`` cycles after the
+   ``ch_clkK`` edge that samples the line's beat 1 no longer finds it.
 
 A match at the top wins over a hit in the partition. At most one descriptor
 matches. The data returned are one whole line of one copy.
@@ -399,15 +401,18 @@ Controller contract
 bank ``b``. It is registered at the partition port and crosses into
 ``cache_clk`` through one synchronizer per bit. A controller that will show
 bank ``b`` busy after receiving a line for it must drop ``chK_bank_idle[b]``
-within 8 ``ch_clkK`` cycles and within 10 ns after beat 1 of that line. A controller that keeps
-the bank idle is allowed, and the bank is then released by the pending hold
-alone.
+within 8 ``ch_clkK`` cycles and within 10 ns after beat 1 of that line. A
+controller that keeps the bank idle is allowed, and the bank is then released
+by the pending hold alone.
 
 A read-latency report is a one-cycle pulse on ``chK_rd_latency_valid`` with
 its value on ``chK_rd_latency``. It is carried into ``cache_clk`` by a
 handshake. A report that arrives while the previous one is still crossing is
 dropped, so the newest completed report wins. Reports at least 16 ``ch_clkK``
-cycles apart are all delivered.
+cycles apart are all delivered. A delivered report reaches ``LATENCY`` and
+``RATE`` within 16 ``cache_clk`` cycles of the ``ch_clkK`` edge that samples
+it. After a cache reset, reports wait until the push that follows the reset
+has reached the working copies, and then arrive within 16 cycles of it.
 
 Issue order
 -----------
@@ -566,10 +571,10 @@ for each access are:
    * - write of ``TARGET``, ``GAIN``, ``FLOOR``, ``CEIL``
      - no wait state, unless an earlier update or a push is still crossing
        into ``cache_clk``, in which case ``apb_pready`` stays 0 until it has
-       arrived
+       arrived (at most one wait state with ``cache_clk`` running)
    * - read of ``RATE``, ``LATENCY``, ``FLUSH_LINES``, ``DEMAND_LINES``
      - ``apb_pready`` stays 0 until a snapshot taken in ``cache_clk``
-       returns
+       returns (three wait states with ``cache_clk`` running)
    * - write of a read-only register
      - no wait state, ``apb_pslverr`` = 1, no effect
    * - any access to offsets 0x080 to 0xFFF
@@ -615,11 +620,13 @@ resource, and its outcome.
        the slot comes at least half a cycle after the lookup's read of the
        same beat.
    * - lookup against drain on the SRAM read port
-     - The lookup reads first and the drain resumes after its two reads. No
+     - The lookup reads first and the drain resumes after its two reads.
+       Hits back to back on one channel hold its drain until they stop. No
        data change, because an issued line's slot is never written.
    * - two intake ports, one channel, different addresses
-     - The ports alternate, with demand first at the first tie after a cache
-       reset. The order of different addresses is otherwise free.
+     - The channel's priority passes to the other port at each tie (section
+       Channel grant and credits). The order of different addresses is
+       otherwise free.
    * - two intake ports, one channel, same address
      - Acceptance order of beat 1. At the same edge, flush first and demand
        second. The second waits under the hold rule until the first has
@@ -645,9 +652,12 @@ with that clock running. A reset of one domain leaves the other domains
 running.
 
 No port accepts a transfer while the logic behind it is in reset. During a
-cache reset ``wbd_ready``, ``wbf_ready`` and ``lkp_ready`` are 0. During a
-reset of channel K ``chK_valid`` is 0 and ``chK_credit`` is ignored. During an
-APB reset ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0.
+cache reset ``wbd_ready``, ``wbf_ready`` and ``lkp_ready`` are 0 from the fourth
+``cache_clk`` edge after ``cache_rst_n`` falls (a line or lookup accepted at the
+first three is dropped like every held line). During a reset of channel K
+``chK_valid`` is 0 and ``chK_credit`` is ignored. During an APB reset
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 after the first
+``apb_clk`` edge of the reset.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -660,30 +670,35 @@ Reset of one domain
      - outcome
    * - ``cache_rst_n``
      - Every line held by the block is dropped, in the skid buffers, the
-       staging, the descriptors and the crossing FIFOs. A line whose two
-       beats are already in a link's line register is still sent whole.
+       staging, the descriptors and the crossing FIFOs. Lines in the crossing
+       FIFOs may still leave in the first 20 ``cache_clk`` cycles of the
+       reset. A line whose two beats are already in a link's line register is
+       still sent whole.
        ``credits_c`` returns to ``DESCRIPTORS``, ``flush_used_c`` and the
        flush token counts to 0, and ``RATE``, ``LATENCY`` and the line
        counters to their reset values. The working copies of the
        configuration return to their reset values and then take the APB
        values again by the push after the reset. A lookup in flight gets no
-       answer. Latency reports that arrive during the reset may be lost. The
-       credit counters of the links are kept.
+       answer. Latency reports sampled during the reset or in the first 32
+       ``ch_clkK`` cycles after it ends may be lost. The credit counters of the
+       links are kept.
    * - ``ch_rst_nK``
      - The link of channel K stops at the next ``ch_clkK`` edge. Its credit
        counter and port registers are cleared (the bank idle register to 0),
        its line register is emptied, and ``chK_valid``, ``chK_first`` and
        ``chK_class`` become 0, while ``chK_addr`` and ``chK_data`` keep their
-       values. No line is lost. The descriptors
-       survive, every line in the crossing FIFO or issued is issued again
-       after the reset, and a shadowed copy is freed instead. A line that left
-       before the reset but whose departure the cache side had not seen is
-       sent a second time with the same data. A line cut between its beats by
-       the reset is sent again whole, and the controller must discard the cut
-       beat. Latency reports that arrive during the reset, or before the
-       handshake after it has ended, may be lost. Lookup and the other
-       channels' links go on. A port whose next line is for channel K waits
-       once K has no intake credit, and the lines behind it wait too.
+       values. No line is lost. The descriptors survive, every line in the
+       crossing FIFO or issued is issued again after the reset, and a shadowed
+       copy is freed instead. A line that left before the reset but whose
+       departure the cache side had not seen is sent a second time with the
+       same data. A beat sampled at an edge at which ``ch_rst_nK`` is low is
+       not taken, and its line is sent again whole. A line cut between its
+       beats by the reset is sent again whole as well, and the controller must
+       discard the cut beat. Latency reports sampled in the three ``ch_clkK``
+       cycles before the reset, during it, or in the first 32 ``ch_clkK``
+       cycles after it ends may be lost. Lookup and the other channels' links
+       go on. A port whose next line is for channel K waits once K has no
+       intake credit, and the lines behind it wait too.
    * - ``apb_rst_n``
      - The configuration registers return to their reset values, and the
        push after the reset gives the working copies those values too. An
@@ -696,6 +711,10 @@ from the cycle in which the register file sees the reset through its
 synchronizer until it sees the reset end. A snapshot read that was already
 waiting may complete either way. A configuration write is not lost. During
 a cache reset it waits or completes, and the push after the reset carries it.
+Apart from those error completions, these reads and a configuration write
+that has to wait complete only while ``cache_clk`` runs. A cache reset reaches
+the register file only while ``cache_clk`` runs, because it passes through
+``cache_clk`` registers.
 
 After any reset that touches it, the crossing FIFO of a channel is cleared by
 a handshake between its two sides. Each side freezes its pointer first and
