@@ -132,14 +132,16 @@ Resets
 ------
 
 Each domain has an active-low reset, asserted asynchronously and released
-through a synchronizer in the domain's clock. The resets need no
-sequence and may be asserted and released in any order. Each must be held low
-for at least 4 cycles of its clock with that clock running, so a reset
-applied while its clock is stopped must be held until the clock has run 4
-cycles. ``ch_rst_nK`` should be the reset of controller K, because a channel
-reset can cut a line between its beats and the controller must discard that
-beat. The first cycle in which each port accepts after its reset is given in
-the Interface specification, section Resets.
+through a synchronizer in the domain's clock. Each must be held low for at
+least 4 cycles of its clock with that clock running, so a reset applied while
+its clock is stopped must be held until the clock has run 4 cycles. At
+power-up ``cache_rst_n`` and ``apb_rst_n`` must be low together for at least 4
+``apb_clk`` cycles with ``apb_clk`` running. Apart from that the resets need
+no sequence and may be asserted and released in any order. ``ch_rst_nK``
+should be the reset of controller K, because a channel reset can cut a line
+between its beats and the controller must discard that beat. The first cycle
+in which each port accepts after its reset is given in the Interface
+specification, section Resets.
 
 Scan
 ----

@@ -581,10 +581,14 @@ for each access are:
      - no wait state, ``apb_pslverr`` = 1, ``apb_prdata`` = 0, no effect
 
 The four configuration registers are held in ``apb_clk`` and have working
-copies in ``cache_clk``. A write is carried to the working copy by a toggle
-handshake and reaches it within a few ``cache_clk`` cycles. After either the
-APB reset or the cache reset ends, the register file pushes the
-configuration registers of all four channels to the cache side once.
+copies in ``cache_clk``. A write is decided in its setup cycle and takes
+effect at the access edge that completes it (``apb_pready`` = 1), where it also
+starts its push. The push is a toggle handshake that carries the registers of
+all four channels to the working copies within a few ``cache_clk`` cycles. A
+write abandoned by an APB reset before that edge, in its setup phase or in
+its access phase, has no effect. After either the APB reset or the cache
+reset ends, the register file owes one push, which waits while a write is
+between its setup cycle and its completing edge.
 
 Ordering
 --------
@@ -648,8 +652,11 @@ Resets
 Each domain has a reset input, asserted asynchronously and released by a
 two-stage synchronizer in the domain's clock. ``scan_mode`` holds every reset
 inactive. A reset must be held low for at least 4 cycles of its clock
-with that clock running. A reset of one domain leaves the other domains
-running.
+with that clock running. At power-up the cache reset and the APB reset must
+also be low together for at least 4 ``apb_clk`` cycles with ``apb_clk``
+running, because the toggles of the register file's handshakes with
+``cache_clk`` are set to a known state only while both are held. A reset of
+one domain leaves the other domains running.
 
 No port accepts a transfer while the logic behind it is in reset. During a
 cache reset ``wbd_ready``, ``wbf_ready`` and ``lkp_ready`` are 0 from the fourth
@@ -700,8 +707,11 @@ Reset of one domain
        go on. A port whose next line is for channel K waits once K has no
        intake credit, and the lines behind it wait too.
    * - ``apb_rst_n``
-     - The configuration registers return to their reset values, and the
-       push after the reset gives the working copies those values too. An
+     - The configuration registers return to their reset values. The toggles
+       of the push keep their values through the reset while the cache side
+       runs, so the reset starts no push of its own. The push owed after the
+       reset carries the reset values to the working copies, and until then
+       the rate controller keeps using the working copies as they were. An
        APB transfer in progress is abandoned. Traffic, ``RATE`` and the line
        counters are not affected.
 
