@@ -70,7 +70,8 @@ Design specification and the Interface specification.
      - Neither pointer is reset by its own domain. Each side freezes and the
        FIFO is cleared in a request and acknowledge handshake, and released
        only when both sides are out of reset. The link's line register is
-       reset only by the channel reset.
+       emptied by the channel reset, and by the FIFO clear unless its line
+       has started.
      - testbench, runs reset_cache, reset_channel and reset_apb, and the
        message model of the Protocol model document
    * - R7

@@ -464,7 +464,7 @@ seen the line leave the link (the edge at which its descriptor is freed), and
 at once when the crossing FIFO is cleared after a reset. The hold covers the
 8 ``ch_clk`` cycles of the controller contract (10 ns) and the three cycles of
 the bank idle synchronizer. A channel thus has at most one line in flight per
-bank.
+bank, across a cache reset as well.
 
 Rate controller
 ---------------
@@ -679,8 +679,10 @@ Reset of one domain
      - Every line held by the block is dropped, in the skid buffers, the
        staging, the descriptors and the crossing FIFOs. Lines in the crossing
        FIFOs may still leave in the first 20 ``cache_clk`` cycles of the
-       reset. A line whose two beats are already in a link's line register is
-       still sent whole.
+       reset. When the FIFO clear reaches the channel side, a line waiting in
+       a link's line register is dropped as well, and a line whose beat 0 has
+       already left is finished, with beat 1 in the next ``ch_clkK`` cycle.
+       No line held before the reset leaves after a line accepted after it.
        ``credits_c`` returns to ``DESCRIPTORS``, ``flush_used_c`` and the
        flush token counts to 0, and ``RATE``, ``LATENCY`` and the line
        counters to their reset values. The working copies of the

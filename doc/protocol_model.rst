@@ -74,7 +74,8 @@ the line register, the output register and the credit counter. The read
 pointers are not reset by it. ``creq_seen`` raises ``hack`` and ``hold`` and
 clears both read pointers at every edge while it lasts. When ``creq_seen``
 falls, ``hack`` and ``hold`` fall together, and loading can start one edge
-later. A line whose two beats are in the line register is still sent, but a
+later. ``creq_seen`` also empties the line register unless its line has
+started. A line whose beat 0 is on the link is finished with beat 1, but the
 cleared sent pointer does not move for it. The ``ch_in_reset`` register and
 ``hack`` cross through separate synchronizers.
 
@@ -304,19 +305,19 @@ line of that address is accepted, because the block may drop what it held.
 Message model and RTL
 ---------------------
 
-The reset handshake (``wbs_fifo_reset.sv``), the crossing FIFO and the link
-have not changed since the message model was written, and the model still
-follows them: the four states and their conditions, the 4-cycle dwell and
-the 3-cycle wait, the registered clear, departures counted only in RUN, the
-channel side's ``hack`` and ``hold``, the read pointers cleared by
-``creq_seen`` and not by the channel reset, and the line register with its
-counted flag. Shadowed descriptors reverted by a clear are released one at
+The message model follows the reset handshake (``wbs_fifo_reset.sv``), the
+crossing FIFO and the link as built: the four states and their conditions,
+the 4-cycle dwell and the 3-cycle wait, the registered clear, departures
+counted only in RUN, the channel side's ``hack`` and ``hold``, the read
+pointers cleared by ``creq_seen`` and not by the channel reset, and the line
+register with its counted flag, emptied at ``read_clear`` unless its line has
+started. Shadowed descriptors reverted by a clear are released one at
 a time in any order and at any time in the model. The RTL releases the
 lowest one first, one per cycle and not in a cycle with a commit or a
-departure, which is one of the orders the model allows. The RTL's changes
-since then (skid to staging by beats, three staging lines, the write
-register, the lookup copies and the token count) lie inside the intake and
-the scheduler, which the message model treats as steps in any order.
+departure, which is one of the orders the model allows. The skid to staging
+by beats, the three staging lines, the write register, the lookup copies and
+the token count lie inside the intake and the scheduler, which the message
+model treats as steps in any order.
 
 Results
 -------
@@ -335,8 +336,8 @@ Runs use four threads of the checker.
      - 71 s
      - no error, liveness proved
    * - ``wbs_messages_cache_reset``
-     - 573,120
-     - 40 s
+     - 414,848
+     - 25 s
      - no error, liveness proved
    * - ``wbs_messages_channel_reset``
      - 1,710,900
@@ -357,8 +358,9 @@ Rules decided while writing the models
 #. The write data of the buffer follows the order of the pushes into
    staging, not the head. The RTL does this with the write register.
 #. The sent pointer that crosses to the cache side moves when beat 1 of a
-   line is sent, and a line that the link holds whole when the read pointers
-   are cleared is sent without moving it. The RTL does both.
+   line is sent. A line that the link has started when the read pointers are
+   cleared is finished without moving it, and one that has not started is
+   dropped. The RTL does both.
 #. The controller counts a credit as used from the start of the line, and a
    channel reset makes it discard a beat 0 that has no beat 1.
 #. A lookup that matches two staged lines returns their OR. The hold rule

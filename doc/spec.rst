@@ -349,17 +349,20 @@ The cache reset forces REQ from any state. From REQ until RUN the
 synchronized sent pointer is ignored and no departure is counted, because
 the pointer's clear from N to 0 would otherwise read as lines sent.
 
-On the channel side, ``creq`` = 1 stops reading, clears the read pointers and
-a half-filled line register, and raises ``hack``. ``creq`` = 0 lowers ``hack``,
-and reading resumes once the channel is out of reset. ``ch_rst_n`` resets the
-line register, output register, credit counter and port registers, and holds
+On the channel side, ``creq`` = 1 stops reading, clears the read pointers,
+empties the line register unless its line has started, and raises ``hack``.
+``creq`` = 0 lowers ``hack``, and reading resumes once the channel is out of
+reset. ``ch_rst_n`` empties the line register, clears the credit counter, the
+port registers and the link's valid, first and class outputs, and holds
 ``hack`` at 0, so a channel reset completes the handshake after it ends.
 After its own reset the channel side reads nothing until it has seen one
-whole handshake. A full line register is still sent whole during a cache
-reset, but its sending no longer moves the cleared sent pointer. A line is
-never torn by a cache reset, and descriptors are held until their line has
-left, so the lines that a channel reset empties from the FIFO are issued again
-after it.
+whole handshake. A line whose beat 0 has left when ``creq`` arrives is
+finished with beat 1, but its sending does not move the cleared sent pointer.
+A line that has not started is dropped, because the clear releases every
+pending flag and the line could otherwise leave after newer lines to its bank.
+A line is never torn by a cache reset, and descriptors are held until their
+line has left, so the lines that a channel reset empties from the FIFO are
+issued again after it.
 
 Crossings
 ~~~~~~~~~
