@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # scan_mode selects the functional clocks at every mux and scan_en is low; the shift mode has its own file
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-# scan_clk is held low outside scan shift, as the integration notes require
+# The integration notes require scan_clk to be held low outside scan shift. Each mux is built of gates that
+# also join scan_clk and the functional clock in one term, so a toggling input there would be timed as a clock gate.
 set_case_analysis 0 [get_ports scan_clk]
 
 # drivers and loads

@@ -136,7 +136,7 @@ through a synchronizer in the domain's clock. Each must be held low for at
 least 4 cycles of its clock with that clock running, so a reset applied while
 its clock is stopped must be held until the clock has run 4 cycles. At
 power-up ``cache_rst_n`` and ``apb_rst_n`` must be low together for at least 4
-``apb_clk`` cycles with ``apb_clk`` running. Apart from that the resets need
+``apb_clk`` cycles with ``apb_clk`` and ``cache_clk`` running. Apart from that the resets need
 no sequence and may be asserted and released in any order. ``ch_rst_nK``
 should be the reset of controller K, because a channel reset can cut a line
 between its beats and the controller must discard that beat. The first cycle
@@ -150,8 +150,9 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 shifted by ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1.
 ``scan_mode`` replaces every functional clock by ``scan_clk`` and holds every
 reset inactive. The functional clock inputs must be held low while
-``scan_mode`` is 1, because each clock multiplexer is built of gates and is
-timed for shift with those inputs at 0. Each chain passes through a segment of every partition, with
+``scan_mode`` is 1, and ``scan_clk`` must be held low while ``scan_mode`` is
+0, because each clock multiplexer is built of gates and is timed in each
+mode with its unselected clock input at 0. Each chain passes through a segment of every partition, with
 lockup latches wherever it changes clock tree. Chains are stitched in the
 layout, so the RTL ties ``scan_out`` to 0, and the chain order comes with the
 netlist.

@@ -571,7 +571,7 @@ for each access are:
    * - write of ``TARGET``, ``GAIN``, ``FLOOR``, ``CEIL``
      - no wait state, unless an earlier update or a push is still crossing
        into ``cache_clk``, in which case ``apb_pready`` stays 0 until it has
-       arrived (at most one wait state with ``cache_clk`` running)
+       arrived (at most two wait states with ``cache_clk`` running)
    * - read of ``RATE``, ``LATENCY``, ``FLUSH_LINES``, ``DEMAND_LINES``
      - ``apb_pready`` stays 0 until a snapshot taken in ``cache_clk``
        returns (three wait states with ``cache_clk`` running)
@@ -653,8 +653,8 @@ Each domain has a reset input, asserted asynchronously and released by a
 two-stage synchronizer in the domain's clock. ``scan_mode`` holds every reset
 inactive. A reset must be held low for at least 4 cycles of its clock
 with that clock running. At power-up the cache reset and the APB reset must
-also be low together for at least 4 ``apb_clk`` cycles with ``apb_clk``
-running, because the toggles of the register file's handshakes with
+also be low together for at least 4 ``apb_clk`` cycles with ``apb_clk`` and
+``cache_clk`` running, because the toggles of the register file's handshakes with
 ``cache_clk`` are set to a known state only while both are held. A reset of
 one domain leaves the other domains running.
 
