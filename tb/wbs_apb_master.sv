@@ -20,6 +20,12 @@ module wbs_apb_master (
 
   bit busy;
 
+  // with back_to_back set, a transfer called at the falling edge that ended the one before
+  // presents its setup phase there, right after that access phase
+  bit back_to_back;
+  bit chained;
+  realtime ended;
+
   initial begin
     psel = 1'b0;
     penable = 1'b0;
@@ -29,6 +35,9 @@ module wbs_apb_master (
     pstrb = '0;
     pprot = '0;
     busy = 1'b0;
+    back_to_back = 1'b0;
+    chained = 1'b0;
+    ended = -1.0;
   end
 
   // waits is -1 when no answer came and -2 when the reset cut the transfer
@@ -41,7 +50,10 @@ module wbs_apb_master (
     busy = 1'b1;
 
     // outputs change on the falling edge, away from the edge that samples them
-    @(negedge clk);
+    chained = back_to_back && $realtime == ended && clk === 1'b0;
+    if (!chained) begin
+      @(negedge clk);
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -50,15 +62,19 @@ module wbs_apb_master (
     pstrb = write ? strobes : 4'h0;
     pprot = prot;
     @(posedge clk);
-    @(negedge clk);
-    penable = 1'b1;
     waits = 0;
-    do begin
-      @(posedge clk);
-      if (!pready) begin
-        waits++;
-      end
-    end while (!pready && rst_n && waits < WAIT_LIMIT);
+
+    // a reset seen at the setup edge abandons the transfer before its access phase
+    if (rst_n) begin
+      @(negedge clk);
+      penable = 1'b1;
+      do begin
+        @(posedge clk);
+        if (!pready) begin
+          waits++;
+        end
+      end while (!pready && rst_n && waits < WAIT_LIMIT);
+    end
     rdata = prdata;
     error = pslverr;
     if (!rst_n) begin
@@ -73,6 +89,7 @@ module wbs_apb_master (
     pwrite = 1'b0;
     pwdata = '0;
     pstrb = '0;
+    ended = $realtime;
     busy = 1'b0;
   endtask
 

@@ -157,7 +157,7 @@ package wbs_ref_model_pkg;
       cache_reset();
     endfunction
 
-    // the register file pushes its values to the cache side when either reset ends
+    // the working copies keep their values through an APB reset until the push after it
     function void apb_reset();
       for (int k = 0; k < CHANNELS; k++) begin
         target[k] = TARGET_RESET;
@@ -165,7 +165,6 @@ package wbs_ref_model_pkg;
         floor_rate[k] = FLOOR_RESET;
         ceil_rate[k] = CEIL_RESET;
       end
-      push();
     endfunction
 
     function void cache_reset();
@@ -542,7 +541,7 @@ package wbs_ref_model_pkg;
                          example);
       end
       for (int k = 0; k < CHANNELS; k++) begin
-        if (stale_sends[k] > 1) begin
+        if (stale_sends[k] > 0) begin
           return $sformatf("channel %0d sent %0d lines held before the cache reset", k,
                            stale_sends[k]);
         end

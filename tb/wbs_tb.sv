@@ -39,10 +39,14 @@ module wbs_tb;
   localparam int CREDIT_RANDOM = 2;
   localparam int BANKS_IDLE = 0;
   localparam int BANKS_BUSY_AFTER_LINE = 1;
+  localparam int CUT_SETUP = 0;
+  localparam int CUT_ACCESS = 1;
+  localparam int CUT_WAIT = 2;
 
   localparam realtime CH_PERIOD = 1.25;
   localparam realtime APB_PERIOD = 10.0;
   localparam realtime WATCHDOG_NS = 150000.0;
+  localparam int SWEEP_EDGES = 48;
 
   // clocks and resets
   logic cache_clk = 1'b0;
@@ -175,6 +179,7 @@ module wbs_tb;
   string test_name = "workload";
   realtime cache_period = 1.111;
   int max_errors = 1;
+  bit sweep_reports = 1'b0;
   int errors = 0;
   bit reset_done = 1'b0;
   longint cache_edge = 0;
@@ -503,7 +508,13 @@ module wbs_tb;
   int unsigned link_log [CHANNELS][$];
   realtime bank_last_end [CHANNELS][BANKS];
   bit bank_last_valid [CHANNELS][BANKS];
+  bit bank_last_live [CHANNELS][BANKS];
   bit busy_line_counts [CHANNELS][BANKS];
+
+  // cache resets, and the latest edge after a fall at which a line held before it ended
+  int cache_resets = 0;
+  longint cache_fall_edges [$];
+  longint held_line_edge = -1;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : gen_link_monitor
     bit in_line = 1'b0;
@@ -562,8 +573,11 @@ module wbs_tb;
 
           // a second line to a bank cannot follow sooner than the pending hold plus the
           // read-pointer synchronizer (2 cycles) and the issue and SRAM reads (3 cycles).
+          // Across a cache reset, or after a line that one dropped, only the hold itself is
+          // owed, because the scheduler no longer sees that line leave.
           if (bank_last_valid[k][bank] &&
-              line_start - bank_last_end[k][bank] < (PENDING_HOLD + 5) * cache_period) begin
+              line_start - bank_last_end[k][bank] <
+              (bank_last_live[k][bank] ? PENDING_HOLD + 5 : PENDING_HOLD) * cache_period) begin
             fail($sformatf("ch%0d: line %h to bank %0d starts %0.3f ns after the last line to it",
                            k, line_addr, bank, line_start - bank_last_end[k][bank]));
           end
@@ -597,8 +611,12 @@ module wbs_tb;
             link_class_lines[k][line_class]++;
             link_log[k].push_back(sent.serial);
             bank_last_end[k][bank] = $realtime;
-            bank_last_valid[k][bank] = !sent.dropped;
+            bank_last_valid[k][bank] = 1'b1;
+            bank_last_live[k][bank] = !sent.dropped;
             busy_line_counts[k][bank] = !sent.dropped && ch_rst_n[k];
+            if (sent.dropped) begin
+              note_held_line(sent.accept_edge);
+            end
           end
         end else if (in_line && ch_rst_n[k]) begin
           fail($sformatf("ch%0d: line %h torn, no beat 1 in the next cycle", k, line_addr));
@@ -627,6 +645,7 @@ module wbs_tb;
       link_class_lines[k][1] = 0;
       for (int b = 0; b < BANKS; b++) begin
         bank_last_valid[k][b] = 1'b0;
+        bank_last_live[k][b] = 1'b0;
         bank_last_end[k][b] = 0.0;
         busy_line_counts[k][b] = 1'b0;
       end
@@ -836,15 +855,33 @@ module wbs_tb;
     return -1;
   endfunction
 
+  // counted from the fall of the first cache reset after the line was accepted
+  function automatic void note_held_line(longint accept_edge);
+    longint fall = -1;
+    foreach (cache_fall_edges[i]) begin
+      if (fall < 0 && cache_fall_edges[i] >= accept_edge) begin
+        fall = cache_fall_edges[i];
+      end
+    end
+    if (fall < 0 && cache_fall_edges.size() > 0) begin
+      fall = cache_fall_edges[$];
+    end
+    if (fall >= 0 && cache_edge - fall > held_line_edge) begin
+      held_line_edge = cache_edge - fall;
+    end
+  endfunction
+
   // resets
   task automatic cache_reset(int low_cycles, realtime offset);
     @(posedge cache_clk);
     #(offset);
     cache_rst_n = 1'b0;
     model.cache_reset($realtime);
+    cache_resets++;
+    cache_fall_edges.push_back(cache_edge);
     for (int k = 0; k < CHANNELS; k++) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_last_valid[k][b] = 1'b0;
+        bank_last_live[k][b] = 1'b0;
         busy_line_counts[k][b] = 1'b0;
       end
     end
@@ -870,11 +907,16 @@ module wbs_tb;
   task automatic apb_reset(int low_cycles, realtime offset);
     @(posedge apb_clk);
     #(offset);
+    apb_reset_now(low_cycles, offset);
+  endtask
+
+  task automatic apb_reset_now(int low_cycles, realtime offset);
     apb_rst_n = 1'b0;
     model.regs.apb_reset();
     repeat (low_cycles) @(posedge apb_clk);
     #(offset);
     apb_rst_n = 1'b1;
+    model.regs.push();
   endtask
 
   // register access
@@ -882,17 +924,36 @@ module wbs_tb;
     return 12'(k * 32 + index * 4);
   endfunction
 
+  // the most wait states seen, -1 for none. A write follows another when it is called at the
+  // edge that ended it, so that one idle cycle or none (back to back) lies between them.
+  int status_read_waits = -1;
+  int write_waits = -1;
+  int following_write_waits = -1;
+  int chained_write_waits = -1;
+  bit last_was_write = 1'b0;
+
   task automatic reg_write(bit [11:0] paddr, bit [31:0] data, bit [3:0] strb = 4'hF);
     bit [31:0] rdata;
     bit error;
     int waits;
     bit expect_error = model.regs.write(paddr, data, strb);
+    bit follows = last_was_write && $realtime == apb.ended;
     apb.transfer(1'b1, paddr, data, strb, 3'(rng.below(8)), rdata, error, waits);
     if (waits < 0) begin
       fail($sformatf("write of %h got no pready", paddr));
     end else if (error !== expect_error) begin
       fail($sformatf("write of %h: pslverr %b, expected %b", paddr, error, expect_error));
     end
+    if (waits >= 0 && !expect_error) begin
+      if (follows && apb.chained) begin
+        chained_write_waits = waits > chained_write_waits ? waits : chained_write_waits;
+      end else if (follows) begin
+        following_write_waits = waits > following_write_waits ? waits : following_write_waits;
+      end else begin
+        write_waits = waits > write_waits ? waits : write_waits;
+      end
+    end
+    last_was_write = waits >= 0 && !expect_error;
   endtask
 
   function automatic bit [31:0] expected_read(bit [11:0] paddr);
@@ -910,10 +971,17 @@ module wbs_tb;
 
   task automatic reg_read(bit [11:0] paddr, output bit [31:0] data, output bit error,
                           output int waits);
+    int resets_before = cache_resets;
+    bit running = cache_rst_n;
     apb.transfer(1'b0, paddr, 32'h0, 4'h0, 3'(rng.below(8)), data, error, waits);
     if (waits < 0) begin
       fail($sformatf("read of %h got no pready", paddr));
     end
+    if (waits >= 0 && !error && running && cache_rst_n && cache_resets == resets_before &&
+        wbs_reg_model::mapped(paddr) && !wbs_reg_model::writable(paddr)) begin
+      status_read_waits = waits > status_read_waits ? waits : status_read_waits;
+    end
+    last_was_write = 1'b0;
   endtask
 
   task automatic reg_check(bit [11:0] paddr, string what = "");
@@ -943,12 +1011,15 @@ module wbs_tb;
     ch_cycles(k, 40);
   endtask
 
+  // the four writes back to back, each setup phase right after the access phase before it
   task automatic set_rate_config(int k, bit [15:0] target, bit [7:0] gain, bit [7:0] floor_rate,
                                  bit [7:0] ceil_rate);
+    apb.back_to_back = 1'b1;
     reg_write(reg_addr(k, REG_TARGET), 32'(target));
     reg_write(reg_addr(k, REG_GAIN), 32'(gain));
     reg_write(reg_addr(k, REG_FLOOR), 32'(floor_rate));
     reg_write(reg_addr(k, REG_CEIL), 32'(ceil_rate));
+    apb.back_to_back = 1'b0;
     cycles(30);
   endtask
 
@@ -1513,6 +1584,44 @@ module wbs_tb;
     quiesce();
     check_hold_after_departure(1'b1);
     quiesce();
+    check_reset_drops_held_line();
+    quiesce();
+    if (sweep_reports) begin
+      sweep_report_loss(1'b1);
+    end
+  endtask
+
+  // a line waiting in the link's line register for a credit is dropped by a cache reset, and
+  // the next line to its bank, sent after the reset, must not follow it within the hold
+  task automatic check_reset_drops_held_line();
+    int low_cycles [3] = '{4, 8, 13};
+    foreach (low_cycles[i]) begin
+      int k = 0;
+      int bank = (5 + 13 * i) % BANKS;
+      line_addr_t held = new_addr(k, bank);
+      line_addr_t after = new_addr(k, bank);
+      close_link(k);
+      send(PORT_DEMAND, held);
+      cycles(100);
+
+      cache_reset(low_cycles[i], 0.1 + 0.3 * i);
+      cycles(30);
+      send(PORT_DEMAND, after);
+      cycles(150);
+
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_sent(after, 400, $sformatf("line to bank %0d after a %0d-cycle cache reset", bank,
+                                      low_cycles[i]));
+      cycles(40);
+      if (model.newest(held).sends != 0) begin
+        fail($sformatf("ch%0d: line %h held in the line register through a %0d-cycle cache reset left after it",
+                       k, held, low_cycles[i]));
+      end
+      if (model.newest(after).sends != 1) begin
+        fail($sformatf("ch%0d: line %h sent %0d times after a cache reset", k, after,
+                       model.newest(after).sends));
+      end
+    end
   endtask
 
   // a status read whose snapshot is crossing when a cache reset begins may complete either way
@@ -1680,6 +1789,73 @@ module wbs_tb;
       audit_intake_credits(k);
     end
     quiesce();
+    if (sweep_reports) begin
+      sweep_report_loss(1'b0);
+    end
+  endtask
+
+  // a report sampled at edge edge_count after the release of a reset, the channel's own if
+  // channel_domain is set, or one that has just ended otherwise
+  task automatic report_after_release(int k, int edge_count, bit channel_domain);
+    if (channel_domain) begin
+      channel_reset(k, 4, 0.1 + 0.037 * edge_count);
+    end
+
+    // the controller drives the pulse at the edge after the request
+    repeat (edge_count - 2) @(posedge ch_clk[k]);
+    @(negedge ch_clk[k]);
+    latency_value[k] = 16'(1000 * (k + 1) + edge_count);
+    latency_requests[k]++;
+  endtask
+
+  // one report per reset on every channel, sampled at edge 3 to SWEEP_EDGES after the release
+  // and read back from LATENCY. This measures the window in which reports are lost and checks
+  // nothing, so it runs only with +sweep_reports.
+  task automatic sweep_report_loss(bit cache_domain);
+    int first [CHANNELS];
+    int latest [CHANNELS];
+    int lost [CHANNELS];
+    for (int k = 0; k < CHANNELS; k++) begin
+      reg_write(reg_addr(k, REG_GAIN), 32'h0);
+      first[k] = -1;
+      latest[k] = -1;
+      lost[k] = 0;
+    end
+    cycles(30);
+
+    for (int edge_count = 3; edge_count <= SWEEP_EDGES; edge_count++) begin
+      if (cache_domain) begin
+        cache_reset(4, 0.1 + 0.037 * edge_count);
+      end
+      fork
+        report_after_release(0, edge_count, !cache_domain);
+        report_after_release(1, edge_count, !cache_domain);
+        report_after_release(2, edge_count, !cache_domain);
+        report_after_release(3, edge_count, !cache_domain);
+      join
+      ch_cycles(0, 40);
+
+      for (int k = 0; k < CHANNELS; k++) begin
+        bit [31:0] data;
+        bit error;
+        int waits;
+        bit [15:0] value = 16'(1000 * (k + 1) + edge_count);
+        reg_read(reg_addr(k, REG_LATENCY), data, error, waits);
+        if (data[15:0] == value) begin
+          model.latency_report(k, value);
+        end else begin
+          first[k] = first[k] < 0 ? edge_count : first[k];
+          latest[k] = edge_count;
+          lost[k]++;
+        end
+      end
+    end
+
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("SWEEP %0s reset, ch%0d: %0d of %0d reports lost, between ch_clk edges %0d and %0d after the release",
+               cache_domain ? "cache" : "channel", k, lost[k], SWEEP_EDGES - 2, first[k], latest[k]);
+      reg_write(reg_addr(k, REG_GAIN), 32'(GAIN_RESET));
+    end
   endtask
 
   // a channel reset at every cycle from the end of a cache reset through the handshake that
@@ -1733,7 +1909,122 @@ module wbs_tb;
       report_latency(k, 16'(500 + trial));
       check_rate(k, " with the configuration pushed after the register reset");
     end
+
+    // the extra write goes first. With the push after its reset, the second try then has
+    // the other parity of pushes and writes since power-up, whatever came before.
+    check_copies_through_reset(1'b1);
+    check_copies_through_reset(1'b0);
+    check_cut_write(CUT_ACCESS);
+    check_cut_write(CUT_WAIT);
+    check_cut_write(CUT_SETUP);
     quiesce();
+  endtask
+
+  // a latency report that crosses during a register reset is applied with the programmed
+  // working copies, and the push after the reset then clamps the result to the reset bounds
+  task automatic check_copies_through_reset(bit extra_write);
+    bit [31:0] data;
+    bit error;
+    int waits;
+    int reads = 0;
+
+    // the report with the programmed copies, then the clamp of the push
+    bit [7:0] expect_rate = wbs_reg_model::next_rate(
+        wbs_reg_model::next_rate(8'd100, 16'd1000, 8'd64, 8'd0, 8'd255, 16'd1010), 16'h0, 8'h0,
+        FLOOR_RESET, CEIL_RESET, 16'h0);
+    set_rate_config(0, 16'd1000, 8'd64, 8'd0, 8'd255);
+    if (extra_write) begin
+      reg_write(reg_addr(3, REG_TARGET), expected_read(reg_addr(3, REG_TARGET)));
+    end
+
+    // RATE to 100 with a gain of one, from the rate read back
+    reg_read(reg_addr(0, REG_RATE), data, error, waits);
+    report_latency(0, 16'(900 + int'(data[7:0])));
+    do begin
+      reg_read(reg_addr(0, REG_RATE), data, error, waits);
+      reads++;
+    end while (waits >= 0 && data != 32'd100 && reads < 8);
+    if (data != 32'd100) begin
+      fail($sformatf("RATE of channel 0 reads %0d before the register reset, expected 100", data));
+      return;
+    end
+
+    fork
+      apb_reset(40, APB_PERIOD / 2);
+      begin
+        @(negedge apb_rst_n);
+        repeat (12) @(posedge apb_clk);
+        report_latency(0, 16'd1010);
+      end
+    join
+    cycles(400);
+    reg_read(reg_addr(0, REG_RATE), data, error, waits);
+    if (waits >= 0 && (error !== 1'b0 || data !== 32'(expect_rate))) begin
+      fail($sformatf("RATE of channel 0 after a report in a register reset (%0s write): %0d pslverr %b, expected %0d",
+                     extra_write ? "with an extra" : "without an extra", data, error,
+                     expect_rate));
+    end
+  endtask
+
+  // a configuration write abandoned by a register reset, in its setup phase, its first access
+  // cycle or a wait state, has no effect, so the push after the reset clamps the rate of 200
+  // to the reset CEIL
+  task automatic check_cut_write(int phase);
+    bit [31:0] ignored;
+    bit [31:0] rate;
+    bit [31:0] ceil_value;
+    bit error [2];
+    int waits;
+    string name = phase == CUT_SETUP ? "setup phase" : phase == CUT_ACCESS ? "access phase" :
+                  "wait state";
+    reg_write(reg_addr(0, REG_FLOOR), 32'd200);
+    reg_write(reg_addr(0, REG_CEIL), 32'd200);
+    cycles(30);
+    reg_write(reg_addr(0, REG_FLOOR), 32'd0);
+    reg_write(reg_addr(0, REG_CEIL), 32'd255);
+    cycles(30);
+    reg_check(reg_addr(0, REG_RATE), " before the cut write");
+
+    // A write back to back after another waits for that one's push, so pready is still 0 at
+    // its first access edge. The setup phase is presented half a cycle before its edge.
+    fork
+      begin
+        if (phase == CUT_WAIT) begin
+          apb.back_to_back = 1'b1;
+          void'(model.regs.write(reg_addr(0, REG_FLOOR), 32'd0, 4'hF));
+          apb.transfer(1'b1, reg_addr(0, REG_FLOOR), 32'd0, 4'hF, 3'h0, ignored, error[0], waits);
+        end
+        apb.transfer(1'b1, reg_addr(0, REG_CEIL), 32'h50, 4'hF, 3'h0, ignored, error[0], waits);
+        apb.back_to_back = 1'b0;
+      end
+      begin
+        if (phase == CUT_SETUP) begin
+          @(posedge apb_psel);
+          #(APB_PERIOD / 4);
+        end else begin
+          do begin
+            @(posedge apb_clk);
+          end while (!(apb_psel === 1'b1 && apb_penable === 1'b0 &&
+                       apb_paddr == reg_addr(0, REG_CEIL)));
+          if (phase == CUT_WAIT) begin
+            @(posedge apb_clk);
+          end
+          #(APB_PERIOD / 2);
+        end
+        apb_reset_now(10, APB_PERIOD / 2);
+      end
+    join
+    if (waits != -2) begin
+      fail($sformatf("write of CEIL to be cut by a register reset in its %0s completed before the reset",
+                     name));
+    end
+    cycles(400);
+    reg_read(reg_addr(0, REG_RATE), rate, error[0], waits);
+    reg_read(reg_addr(0, REG_CEIL), ceil_value, error[1], waits);
+    if (rate !== 32'(CEIL_RESET) || ceil_value !== 32'(CEIL_RESET) || error[0] || error[1]) begin
+      fail($sformatf("write of CEIL = 0x50 cut in its %0s: RATE %0d CEIL %h (pslverr %b%b), expected %0d and %h",
+                     name, rate, ceil_value, error[0], error[1], CEIL_RESET, CEIL_RESET));
+    end
   endtask
 
   task automatic run_credits();
@@ -2067,6 +2358,7 @@ module wbs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    sweep_reports = $test$plusargs("sweep_reports");
     rng = new(seed);
     model = new();
     model.cache_period = cache_period;
@@ -2116,6 +2408,12 @@ module wbs_tb;
       errors += controller_errors[k];
     end
     $display("FIGURE cycles %0d", cache_edge);
+    $display("register wait states at most: status read %0d, configuration write %0d, one idle cycle after a write %0d, back to back after a write %0d (-1 for none)",
+             status_read_waits, write_waits, following_write_waits, chained_write_waits);
+    if (held_line_edge >= 0) begin
+      $display("latest end of a line held before a cache reset: cache_clk edge %0d after the fall",
+               held_line_edge);
+    end
     $display("lines %0d accepted, %0d lookups (%0d hits)", model.accepted, lookups_done,
              lookup_hits);
     if (errors != 0) begin
