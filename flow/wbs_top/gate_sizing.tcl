@@ -21,12 +21,17 @@ proc gate_registers {gate} {
 }
 
 # the same cell in another drive strength, with the threshold voltage kept
+# A clock gate that synthesis keeps comes marked dont-touch. The mark is
+# lifted for the swap, which keeps the gate's function, and set again.
 proc resize {inst family} {
   set name [[$inst getMaster] getName]
   if {![regexp {_(ASAP7_75t_[A-Z]+)$} $name -> suffix]} {
     error "clock: no kit suffix in $name"
   }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   replace_cell [get_cells [$inst getName]] [get_lib_cells ${family}_$suffix]
+  $inst setDoNotTouch $kept
 }
 
 # Late arrival at SS, midway between early and late, against the mean of
