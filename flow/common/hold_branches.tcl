@@ -32,7 +32,10 @@ proc write_setup_pins {path limit} {
 # limit of setup slack; a pin not listed has limit. A cell that takes d of
 # setup slack from its branch here is taken to take ratio times d at the
 # slow corner, and a pin keeps guard of its setup slack. A cell grows through cells until the end meets the
-# margin, and a pin takes at most max_cells cells.
+# margin, and a pin takes at most max_cells cells. The setup slack that
+# earlier cells of this round have taken from a pin here, through it or
+# ahead of it, is taken ratio times from its listed slack, since the list
+# was written before the round.
 proc delay_hold_branches {margin setup_pins limit ratio guard cells max_cells} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -75,6 +78,14 @@ proc delay_hold_branches {margin setup_pins limit ratio guard cells max_cells} {
     }
     dict set ends $pin $loads
   }
+  set start_setup {}
+  dict for {end loads} $ends {
+    foreach load $loads {
+      if {![dict exists $start_setup $load]} {
+        dict set start_setup $load [get_property [get_pins $load] slack_max]
+      }
+    }
+  }
   set count 0
   set serial 0
   set left 0
@@ -87,6 +98,11 @@ proc delay_hold_branches {margin setup_pins limit ratio guard cells max_cells} {
     set branch ""
     foreach load $loads {
       set room [expr {[dict exists $setup $load] ? [dict get $setup $load] : $limit}]
+      set before [dict get $start_setup $load]
+      set now [get_property [get_pins $load] slack_max]
+      if {$before ne "INF" && $now ne "INF" && $now < $before} {
+        set room [expr {$room - $ratio * ($before - $now)}]
+      }
       if {$room - $guard >= $ratio * ($margin - $slack)} {
         set branch $load
         break
