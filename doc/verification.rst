@@ -49,8 +49,9 @@ these rules:
        within the lookup window after it left, or while it was on the link
    * - cache reset
      - copies accepted before a cache reset are dropped and need not leave,
-       and at most one of them (the line already in the link's line
-       register) may leave more than 20 cycles after the reset began
+       and none of them may leave more than 20 cycles after the reset
+       began, because a line that waits for a credit in the link's line
+       register is dropped as well
    * - flush pace
      - over any interval, the flush lines that leave a channel are at most
        ``FLUSH_BURST_LINES`` more than the channel's ``RATE`` / 256 summed
@@ -84,7 +85,11 @@ their working copies in ``cache_clk``, the rate and the last latency of each
 channel, and the expected line counters. It applies the rate update of the
 Interface specification, section Rate controller, in 64-bit signed
 arithmetic, and clamps the rate to the new bounds whenever a configuration
-reaches the cache side. The line counters are compared with the distinct copies that
+reaches the cache side. An APB reset returns the APB registers to their reset
+values at its assertion, and the working copies keep the programmed values
+until the push after the reset, which the model applies at the release. A
+latency report that crosses during the reset is therefore applied with the
+programmed copies. The line counters are compared with the distinct copies that
 left each link since the last cache reset. The comparison is exact for a
 channel without a channel reset since then, and an upper bound otherwise,
 because a line sent twice or a shadowed copy freed by the reset handshake
@@ -112,7 +117,7 @@ Testbench
    * - ``tb/wbs_link_controller.sv``
      - controller model of one channel
    * - ``tb/wbs_apb_master.sv``
-     - APB4 master
+     - APB4 master, with optional back-to-back transfers
    * - ``tb/wbs_reset_xcheck_tb.sv``
      - four-state reset check
    * - ``tb/wbs_hold_probe.sv``
@@ -125,10 +130,15 @@ The four ``ch_clk`` run at 1.25 ns with different phases and ``apb_clk`` at
 drivers keep ``valid`` and the data of a beat until it transfers, and they
 keep presenting during a reset, so the checks see any transfer taken while a
 port should be closed. A line cut by a cache reset is presented again from
-beat 0. The random source is a 64-bit xorshift seeded by ``+seed``. A run
-repeats exactly in one simulator, but several processes draw from the source
-at one edge, and their order can differ between simulators, so a random run
-is not cycle for cycle the same in both.
+beat 0. The APB master changes its outputs on the falling edge of
+``apb_clk``. A transfer whose setup edge or access edge finds ``apb_rst_n``
+low is abandoned there, with ``psel`` and ``penable`` dropped at the next
+falling edge. The four writes of every rate configuration go back to back,
+each setup phase directly after the access phase before it. Every other
+transfer follows an idle cycle. The random source is a 64-bit xorshift
+seeded by ``+seed``. A run repeats exactly in one simulator, but several
+processes draw from the source at one edge, and their order can differ
+between simulators, so a random run is not cycle for cycle the same in both.
 
 New addresses are drawn at random and then set to a wanted bank through
 ``addr[6:2]``, which feed the bank bits one to one, and to a wanted channel
@@ -174,7 +184,10 @@ Checks in every cycle
      - a line to a bank starts no sooner than ``PENDING_HOLD`` + 5
        ``cache_clk`` cycles after beat 1 of the previous line to that bank on
        its channel (the hold, the read-pointer synchronizer and the issue and
-       SRAM reads)
+       SRAM reads). When a cache reset has fallen since that line, or the
+       line was one that a cache reset dropped, the bound is
+       ``PENDING_HOLD`` cycles. The check spans cache resets and restarts
+       only at a reset of the channel
    * - busy bank
      - with the dropping controller, no line arrives for a bank that the
        controller shows busy because of an earlier line
@@ -261,7 +274,11 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        line has left a closed channel on a single credit, with two lines to
        the same bank presented through the reset. The first issues as soon
        as the crossing runs again, and the second must still wait for its
-       pending hold.
+       pending hold. Last, a line waits for a credit in channel 0's line
+       register through a cache reset of 4, 8 and 13 cycles, and a second
+       line to its bank is sent 30 cycles after the release. Once the
+       credits return, the held line must never leave, the second must
+       leave exactly once, and the same-bank check applies between them.
    * - ``reset_channel``
      - Nine channel resets, over all four channels, at three fill levels,
        just after a line has left (so its departure may not have been seen),
@@ -278,10 +295,24 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        two lines to the same bank waiting in the descriptors. Last, the
        intake credits of every channel are counted.
    * - ``reset_apb``
-     - Four register resets in mid-traffic, one cutting a configuration
-       write. A read at the first edge after each reset returns the reset
-       value, and a latency report afterwards is applied with the reset
-       configuration.
+     - Four register resets in mid-traffic, each with a configuration
+       write presented while it is asserted. A read at the first edge after
+       each reset returns the reset value, and a latency report afterwards
+       is applied with the reset configuration. Then channel 0 gets a
+       target of 1000, a gain of 64 and bounds of 0 and 255, and ``RATE`` is
+       brought to 100 by one report. A register reset is asserted in the
+       middle of an ``apb_clk`` cycle for 40 cycles, and a report of 1010 is
+       sampled at its twelfth edge. ``RATE`` read 400 cycles after the
+       release must be 90, the programmed copies' result within the reset
+       bounds. This is done twice, first with one more configuration write
+       before the reset, so that the two tries meet both parities of the
+       writes and pushes made since power-up. Last, with ``RATE`` at 200 and
+       bounds of 0 and 255, a write of ``CEIL`` = 0x50 is cut by a 10-cycle
+       register reset half a cycle after its setup edge, then in a wait
+       state (as the second of two writes back to back, half a cycle after
+       its first access edge), and last a quarter cycle before its setup
+       edge. The master must see no ``pready``, and 400 cycles after the
+       release ``RATE`` and ``CEIL`` must both read 0xC0.
    * - ``credits``
      - Channel 0 at a flush rate of 1 with its link closed, the flush port
        always busy. At most ``FLUSH_CAP`` flush lines (plus the two lines of
@@ -373,6 +404,61 @@ half the link would measure the intake's alternation and not the
 scheduler. With the 12 lines of ``FLUSH_BURST_LINES`` taken off, the goal is
 (421.9 - 12) / 2 = 205 per 1000 cycles. A scheduler that lets demand lines
 go ahead of a flush line holding a token falls below it.
+
+Measurements
+------------
+
+The bench also prints three quantities for which the Interface
+specification gives no bound, and checks them against nothing. Every run
+prints the most wait states it saw on a read of ``RATE``, ``LATENCY``,
+``FLUSH_LINES`` or ``DEMAND_LINES`` that began and ended with the cache side
+out of reset, and on a configuration write. A write is counted by what came
+just before it: no write, a write with one idle cycle between, or a write
+back to back. Every run with a cache reset prints the latest ``cache_clk``
+edge, counted from the fall of that reset, at which beat 1 of a line
+accepted before it was on a link.
+
+With ``+sweep_reports``, ``reset_channel`` and ``reset_cache`` end with a
+sweep of latency reports. For each edge from 3 to 48 after the release of a
+4-cycle reset (of every channel, or of the cache), each controller sends one
+report sampled at that edge, and ``LATENCY`` is read back 40 ``ch_clk``
+cycles later. The gain is 0 during the sweep, so the reports leave ``RATE``
+alone. The sweep is not part of the bench list.
+
+The figures below were measured on the RTL of commit 73fde07 in both
+simulators, which gave the same largest values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - quantity
+     - largest seen
+     - runs
+   * - wait states of a status read
+     - 3
+     - every run
+   * - wait states of a configuration write after no write
+     - 0
+     - ``workload``, ``credits``, ``apb_regs``, ``reset_apb``, ``random``
+   * - the same, one idle cycle after a write
+     - 1
+     - ``reset_apb``
+   * - the same, back to back after a write
+     - 2
+     - ``credits``, ``apb_regs``, ``reset_apb``, ``random``
+   * - edge of the last beat 1 of a held line after a cache reset fell
+     - 7
+     - ``reset_cache``, and ``random`` with seed 3 in Verilator
+   * - edge of the last lost report after a channel reset
+     - 12 on channel 0, 11 on the others
+     - ``reset_channel`` with ``+sweep_reports``
+   * - edge of the last lost report after a cache reset
+     - 11 on channels 0 to 2, 10 on channel 3
+     - ``reset_cache`` with ``+sweep_reports``
+
+In both sweeps every report from edge 3 up to the edge in the table was
+lost and every later one was delivered.
 
 Design review coverage
 ----------------------
@@ -483,6 +569,55 @@ Results
 All twelve runs pass in Verilator and in the four-state simulator on the RTL
 with the rotated bank fold, the alternation of flush and demand and the clamp
 at every visit. The figures are those of the table above.
+
+The register reset checks of ``reset_apb``, the held-line check of
+``reset_cache`` and the same-bank check across cache resets were run in both
+simulators on the RTL of commit ae3b258, before the register file and link
+mends, and on that of commit 73fde07, after them. The first message of each failing
+run is given below. With ``+max_errors=50``, ``reset_apb`` also failed the
+cut in the first access cycle and in a wait state (``RATE 80 CEIL
+000000c0``) on ae3b258, and ``reset_cache`` failed all three reset lengths,
+each with a same-bank failure and a held line that left. The cut in the
+setup phase passed on every RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - run
+     - commit ae3b258
+     - commit 73fde07
+   * - ``reset_apb``
+     - fails in both simulators: ``RATE of channel 0 after a report in a
+       register reset (without an extra write): 32 pslverr 0, expected 90``
+     - passes in both
+   * - ``reset_cache``
+     - fails in both: ``ch0: line 2ad8e5410c to bank 5 starts 1.250 ns
+       after the last line to it``
+     - passes in both
+   * - ``random``, seed 1
+     - passes in the four-state simulator, fails in Verilator: ``ch3: line
+       51e6189c3a to bank 14 starts 6.250 ns after the last line to it``
+     - passes in both
+   * - ``random``, seed 2
+     - passes in the four-state simulator, fails in Verilator: ``channel 0
+       sent 1 lines held before the cache reset``
+     - passes in both
+   * - the other eight runs
+     - pass in both
+     - pass in both
+
+Which try of the register reset check fails on ae3b258 depends on the parity
+of the writes and pushes before it. With one more write placed before both
+tries in a copy of the bench, the try with the extra write failed as well
+(``32 pslverr 0, expected 90``). On 73fde07 ``make hold-margin`` passed
+every run in the four-state simulator, with 404 stale ends, none harmful,
+the nearest 4 cycles before the scheduler next chose a line, and 4 before it
+next chose one for the same bank, and the reset check (``make xcheck``),
+which uses none of the changed files, passed. The checks lengthen
+``reset_apb`` from 3,128 to 7,926 ``cache_clk`` cycles (0.7 s in Verilator)
+and ``reset_cache`` from 10,212 to 11,931 cycles (1.0 s). The netlists and
+the sign-off command were not run with these changes.
 
 The figures below come from the sign-off coverage and mutant checks of both
 levels' whole sign-offs in run r20 (commit 406ddfa, 32 descriptors), with the
@@ -651,7 +786,11 @@ Not covered
   The Interface specification, section Resets, first named only the cache
   reset as losing reports. This was found by reading the status crossing
   against the specification, after the bench had passed, and the
-  ``ch_rst_nK`` row now says so too. No run sends a report in that window.
+  ``ch_rst_nK`` row now says so too. No run of the bench list sends a
+  report in that window. The sweep under Measurements does, and measures
+  the window without checking it.
+* Latency reports during a register reset are sent only in ``reset_apb``,
+  one per try, at the twelfth edge of the reset.
 * Counter wrap-around and ``apb_pprot``, which is driven at random but has no
   effect to check.
 
