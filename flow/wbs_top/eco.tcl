@@ -106,11 +106,12 @@ proc size_slow_drivers {target} {
       }
       set net [get_nets -quiet -of_objects $pin]
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin
       }
     }
   }
   set sized 0
+  set repeated 0
   foreach name [dict keys $drivers] {
     set cell [get_property [get_cells $name] ref_name]
     if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_.*)$} $cell -> head drive tail]} {
@@ -126,9 +127,56 @@ proc size_slow_drivers {target} {
     }
     if {[get_property [get_cells $name] ref_name] eq $cell} {
       puts "eco: slew at $name ($cell), which has no larger size"
+      incr repeated [repeat_far_pins $name [lsort -unique [dict get $drivers $name]]]
     }
   }
-  puts "eco: [dict size $drivers] drivers of pins over $target ps, $sized sized up"
+  puts "eco: [dict size $drivers] drivers of pins over $target ps, $sized sized up, $repeated far pins repeated"
+}
+
+# A driver at its largest size whose slow pins lie far from it gets one
+# repeater for them, halfway to their centre, since the wire and not the load
+# sets the slew there. In run r25 a BUFx24 drove a pin 168 um away at 338 ps.
+set repeat_distance 40
+proc db_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc repeat_far_pins {driver pins} {
+  global repeat_distance
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[db_instance $driver] getLocation] source_x source_y
+  regexp {_(ASAP7_75t_[A-Z]+)$} [get_property [get_cells $driver] ref_name] -> suffix
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[db_instance [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    if {(abs($x - $source_x) + abs($y - $source_y)) / double($scale) >= $repeat_distance} {
+      lappend far $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  set x [expr {($source_x + $centre_x) / 2.0 / $scale}]
+  set y [expr {($source_y + $centre_y) / 2.0 / $scale}]
+  insert_buffer -buffer_cell [get_lib_cells BUFx12f_$suffix] -load_pins $far -location [list $x $y] \
+    -buffer_name slew_repeater -net_name slew_repeater
+  puts [format "eco: repeater for %d pins of %s, %.1f um from it" [llength $far] $driver \
+          [expr {(abs($centre_x - $source_x) + abs($centre_y - $source_y)) / $scale}]]
+  return [llength $far]
 }
 
 if {$corner eq "SS"} {
