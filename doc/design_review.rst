@@ -94,7 +94,7 @@ Design specification and the Interface specification.
        with the clock trunk), and the outline became about 530 by 88 um.
      - top global route with no overflow (runs r08 and r09), congestion map
        of the placed top in ``runs/``; detailed routing needed a 41.9 um band
-       (run r09), which the 6.06 to 1 strip keeps with no overflow (run r24)
+       (run r09), which the 6.06 to 1 strip keeps with no overflow (runs r24 and r26)
    * - R9
      - The ``cache_clk`` insertion split left 35 ps of margin, and at the
        platform's default clock-wire estimate the top alone would take about
@@ -110,8 +110,8 @@ Design specification and the Interface specification.
        sink (runs r08 and r09), 650.8 ps at SS after routing in run r09,
        over the limit; 579.5 ps at SS on the routed top of run r15, with
        every top clock cell in SLVT, 550.5 ps on the 5.02 to 1 strip of
-       run r20, and 561.0 ps on the 6.06 to 1 strip of run r24, within the
-       limit
+       run r20, and 561.0 and 553.9 ps on the 6.06 to 1 strip of runs r24
+       and r26, within the limit
    * - S1
      - A flush copy of a line waits for credit while a newer demand copy of
        the same line is accepted, and demand priority sends the newer copy
@@ -288,9 +288,10 @@ the plan and the changed specification only.
        and the latest sink at 550.5 ps (run r20). On the 673.7 um strip,
        with a repeater halfway along each arm of the H, the pins are
        reached at 359.1 to 369.1 ps, over the plan's 330 ps, and the latest
-       sink at 561.0 ps (run r24); the budget stands in
+       sink at 561.0 ps (run r24), and at 345.9 to 353.4 ps and 553.9 ps
+       (run r26); the budget stands in
        ``signoff/pending``.
-     - top clock report on the routed tops of runs r15, r20 and r24
+     - top clock report on the routed tops of runs r15, r20, r24 and r26
    * - C6
      - A buffer pair's 51 um region cannot hold its staging, write-data and
        lookup registers (about 2,450 um2 against 1,260 um2 beside the macros).

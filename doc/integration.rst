@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Reedling-WBS is placed twice on the processor, once for each group of four
-DDR5 channels. Each copy is a strip of 673.7 by 111.2 um (the routed top of run r24)
+DDR5 channels. Each copy is a strip of 673.7 by 111.2 um (the routed top of run r26)
 between the cache slice row to the north and the memory controller row to the
 south, with its four partitions each above the controller of its channel. The ports and their
 protocols are given in the Interface specification, and the floorplan in the
@@ -14,7 +14,7 @@ Placement
 Both copies are placed in R0, so that the north pins keep the cache's order
 and channel K of a copy lies beneath its partition K. The abstract is
 written for that orientation only. The partitions occupy these spans,
-measured from the west edge of the strip (run r24):
+measured from the west edge of the strip (run r26):
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ The functional clocks are asynchronous to each other, and the block needs no
 phase relation between them. ``cache_clk`` reaches every flip-flop and
 macro clock pin at most 595 ps after the block's pin, with at most 100 ps of
 skew through the hierarchy. On the routed block at SS the sinks are reached
-506.3 to 561.0 ps after the pin, a skew of 54.7 ps (run r24). The chip's tree must balance the
+501.7 to 553.9 ps after the pin, a skew of 52.2 ps (run r26). The chip's tree must balance the
 block's ``cache_clk`` pin against that insertion delay. Each ``ch_clkK`` is
 used only beneath its partition and needs no balancing against the other
 channels. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.

@@ -622,7 +622,7 @@ and wide, at an aspect of 0.44 and the same 58% utilization, or 135.3 by
 60.8 um, which still covers the 56.1 um blocks of ``fakeregfile_64x64``
 beside it. The south band has 16 rows, because the hold repair of the
 channel ports at FF left router violations in eight. The strip is then
-673.7 by 111.2 um (6.06 to 1, run r24), and its ``cache_clk`` trunk and
+673.7 by 111.2 um (6.06 to 1, run r26), and its ``cache_clk`` trunk and
 H-tree are longer (see the clock plan).
 
 The register file and the rate controller are fenced in the west end, clear
@@ -683,11 +683,11 @@ partition pin are about 600 um of wire rather than 450. Each arm of the H
 therefore has a repeater halfway between the centre and its pair buffer,
 because the unrepeated arms, with the centre driving both and each pair
 buffer 250 um of wire, took 0.51 ps/um against 0.35 ps/um on the repeated
-trunk. The routed top reaches the partition pins at 359.1 to 369.1 ps, over
-the budget of 330 ps, and its latest sink, a top register, at 561.0 ps,
-within the limit, with 54.7 ps of skew through the hierarchy (run r24). The
-partitions' registers end by 528.5 ps, because a partition takes at most
-173.5 ps inside. The global router keeps the double-width rule on
+trunk. The routed top reaches the partition pins at 345.9 to 353.4 ps, over
+the budget of 330 ps, and its latest sink, a top register, at 553.9 ps,
+within the limit, with 52.2 ps of skew through the hierarchy (run r26). The
+partitions' registers end by 522.4 ps, because a partition takes at most
+180.8 ps inside. The global router keeps the double-width rule on
 the trunk and H but drops it on the four nets from the pair buffers to the
 partition pins, to reduce congestion, as its log says. The skew limits are
 80 ps per domain inside a partition and 100 ps for ``cache_clk`` through the

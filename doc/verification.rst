@@ -616,14 +616,19 @@ the nearest 4 cycles before the scheduler next chose a line, and 4 before it
 next chose one for the same bank, and the reset check (``make xcheck``),
 which uses none of the changed files, passed. The checks lengthen
 ``reset_apb`` from 3,128 to 7,926 ``cache_clk`` cycles (0.7 s in Verilator)
-and ``reset_cache`` from 10,212 to 11,931 cycles (1.0 s). The netlists and
-the sign-off command were not run with these changes.
+and ``reset_cache`` from 10,212 to 11,931 cycles (1.0 s). The sign-off of
+both levels in run r26 (commit 52b1bab) ran the bench, its gate-level
+simulation, coverage and mutants with these checks, and all passed.
 
 The figures below come from the sign-off coverage and mutant checks of both
 levels' whole sign-offs in run r20 (commit 406ddfa, 32 descriptors), with the
 full bench and its departure tries. The same checks in run r24 (commit
 d447bcd, the 6 to 1 strip, same RTL) gave the same figures and the same
-verdict for every mutant. They equal the figures of run r15
+verdict for every mutant. In run r26 (commit 52b1bab), with the mended
+register file and link and the new checks, the top's lines and branches
+grew to 958 and 327, of which the same one branch is uncovered, and the
+mutants drawn, caught and surviving were the same in number, with the top's
+survivor 109 numbered 110. They equal the figures of run r15
 (commit 806e89d, 34 descriptors) and of the earlier runs, and the
 mutants drawn and their verdicts are those of the same checks on commit
 cacea8a, before the departure tries were added. Lines and branches count
@@ -639,11 +644,11 @@ the top-level bench.
      - ``wbs_channel``
      - bar
    * - lines
-     - 951 of 951 (100%)
+     - 951 of 951 (100%), 958 of 958 in run r26
      - 409 of 409 (100%)
      - 90%
    * - branches
-     - 322 of 323 (99.7%)
+     - 322 of 323 (99.7%), 326 of 327 in run r26
      - 146 of 146 (100%)
      - 90%
    * - mutants, all logic
@@ -687,7 +692,8 @@ still crossing (``wbs_regfile``).
        survivors 93 and 106 below fails ``reset_channel`` in both simulators
        (``line ... starts 5.000 ns after the last line to it``), where the
        stale end came 2 cycles after the issue to its bank.
-   * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1 (top, survivor 109)
+   * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1 (top, survivor 109,
+       numbered 110 in run r26)
      - The first visit after a cache reset writes channel 0 one cycle early
        with a gain of 0, which only clamps the reset rate again. The value
        can differ only when a configuration push lands at the release, and
@@ -790,7 +796,21 @@ Not covered
   report in that window. The sweep under Measurements does, and measures
   the window without checking it.
 * Latency reports during a register reset are sent only in ``reset_apb``,
-  one per try, at the twelfth edge of the reset.
+  one per try, at the twelfth edge of the reset. The model applies the push
+  after a register reset at the release, while the register file pushes a
+  few ``apb_clk`` cycles later, so a report in that gap would be judged
+  against the wrong copies. No run sends one there.
+* The cut of a write in a wait state needs the back-to-back write to wait at
+  least one cycle. A register file that completed it at once would fail
+  that try with ``completed before the reset``, a false failure.
+* Across a cache reset the same-bank check asks only for the pending hold
+  of 16 cycles, looser than the 22 or so that the reset's handshake leaves.
+  The 20 cycles after a cache reset within which the model lets a line
+  held before it leave are the bench's own bound, and the latest seen is
+  edge 7.
+* The report sweep tries one clock phase per edge and is not run by the
+  sign-off. The wait-state figure of status reads leaves out reads that
+  overlap a cache reset.
 * Counter wrap-around and ``apb_pprot``, which is driven at random but has no
   effect to check.
 
@@ -811,8 +831,10 @@ A pass, a time-out, a crash, a missing input or a damage that cannot be made
 fails the case. Continuous integration runs the floorplan check's case on
 the partition that its own flow placed, and the equivalence case on its
 placed netlist. The messages in the table are those of ``make check-cases``
-on the build of run r24, where all 13 cases failed as expected, as they
-had on the build of run r20.
+on the build of run r26, where all 14 cases failed as expected. The reset
+check's case was taken again as a patch of the mended link before that run's
+cases ended, and the 13 older cases had failed as expected on the builds of
+runs r20 and r24 as well.
 
 .. list-table::
    :header-rows: 1
@@ -831,19 +853,19 @@ had on the build of run r20.
      - ``cache_clk`` skew and insertion from the top pin, across both levels
      - routed top with the first trunk repeater after the clock mux
        (``cache_clk_trunk0``) made a BUFx2 (``clock_report_top_weak_trunk_root``)
-     - ``MISS cache_clk insertion 612.6 ps over the limit of 595.0``
+     - ``MISS cache_clk insertion 606.1 ps over the limit of 595.0``
    * - ``scripts/hold_share.tcl``
      - hold buffers and delay cells over cell area, per corner
      - routed partition with one buffer named as the hold repair names its
        own but missing from the record (``hold_share_unrecorded_buffer``),
        and a copy with 6,000 delay cells added (``hold_share_delay_cells``)
      - ``hold99999 is not in .../final.cells`` and
-       ``hold_share: 3 corners over the limit`` (11.90%)
+       ``hold_share: 3 corners over the limit`` (12.33%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells over all cells of a level
      - routed partition with every second cell that is not marked
        dont_touch made SLVT (``slvt_every_second``)
-     - ``slvt_share: wbs_channel, 1 misses`` (49.4% against 28.0%)
+     - ``slvt_share: wbs_channel, 1 misses`` (49.3% against 28.0%)
    * - ``scripts/floorplan_report.tcl``
      - utilization and the width of every plain channel
      - the top with ``u_channel2`` moved 2.16 um east
@@ -853,8 +875,11 @@ had on the build of run r20.
    * - ``scripts/flat_timing.tcl``
      - setup and hold of both levels linked flat, per mode and path group
      - the top's SS parasitics without the 626 nets of the scan enable tree
-       (``flat_timing_scan_enable_unextracted``)
-     - ``flat: 626 loaded drivers in func without parasitics``
+       (``flat_timing_scan_enable_unextracted``), and with the top's
+       ``ch0_credit`` wire at ten thousand times its resistance
+       (``flat_timing_channel_input_slow``)
+     - ``flat: 626 loaded drivers in func without parasitics`` and
+       ``func_SS ch_clk0 -526.6`` (setup)
    * - ``scripts/check_floorplan.tcl``
      - settings, keep-out, utilization, pin sides and layers, scan flops
      - partition floorplan with ``ch_valid`` moved to the north edge
@@ -870,7 +895,7 @@ had on the build of run r20.
      - chain record with chain 0 one flop short, its last top flop ahead of
        the lockup latch taken out and its count 885 made 884
        (``scan_shift_top_chain_short``)
-     - ``chain 0 cycle 2944: scan_out 1, expected 0``, ``42 errors`` and
+     - ``chain 0 cycle 2948: scan_out 1, expected 0``, ``39 errors`` and
        ``BENCH FAIL`` (3.5 minutes at 4 threads)
    * - ``tb/wbs_reset_xcheck_tb.sv`` (``make xcheck``)
      - no control output of the top unknown once the resets have acted
@@ -912,6 +937,13 @@ has no parasitics. ``flat_timing.tcl`` reported clock groups only, so every
 path bounded by ``set_max_delay`` was left out. It now reports every path
 group and fails on a clock without a timed path.
 
+``flat_design.tcl`` later held every clock pin of the partitions at 0 while
+the constraints were read, to keep the intake budgets on the top's own
+registers, so each ``ch_clkK`` mean took in only the top's two reset
+synchronizer stages of the channel and the channel budgets were counted
+from there. Only the ``cache_clk`` pins are held now, and each ``ch_clkK``
+mean takes in the channel's port registers in the partition.
+
 Flat timing was run at SS, TT and FF on the top after hold repair (there is
 no routed top yet), with placement estimates for the top and the routed
 partition's own parasitics. The results below are not sign-off figures.
@@ -951,7 +983,8 @@ in both modes and the clock report at SS among them (``cache_clk`` at
 routed top of run r20, at 32 descriptors and from a clean checkout, every
 own check passed again (550.5 ps and 82.4 ps), and so it did on the 6 to 1
 strip of run r24 (561.0 ps and 54.7 ps), where the clock report notes the
-partition pins at 359.1 to 369.1 ps, over the plan's 330 ps.
+partition pins at 359.1 to 369.1 ps, over the plan's 330 ps, and of run r26
+(553.9 ps and 52.2 ps, partition pins at 345.9 to 353.4 ps).
 
 The scan shift testbench of the top reads only the flop count in each
 chain's header line, not the element lines, and compares the last

@@ -45,6 +45,9 @@ r23   wbs_channel whole sign-off      +84.1      0            +8.2          0   
 r23   wbs_top     sign-off, fails     0 (latch)  0            -17.6 (FF)    0          0         n/r
 r24   wbs_channel whole sign-off      +84.1      0            +8.2          0          0         4,884
 r24   wbs_top     whole sign-off      0 (latch)  0            +14.5         0          0 / 0     11,613
+r25   wbs_top     partial sign-off    0 (latch)  0            +16.9         0          0 / n/r   n/r
+r26   wbs_channel whole sign-off      +72.9      0            +8.1          0          0         4,848
+r26   wbs_top     whole sign-off      0 (latch)  0            +16.9         0          0 / 0     11,301
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -121,3 +124,15 @@ d447bcd, the 6 to 1 strip of r23 with a last fast-corner round that puts
 its hold cells on the failing paths' own branches, with SIGNOFF PASS at
 both levels. The top's setup figure is the sign-off's own, where the lockup
 latches borrow within their limit, and its hold figure is shift mode at FF.
+
+The r25 row is the last of the working builds of the mended register file
+and link, by the sign-off's slack and electrical checks alone. The flow
+there stopped once on a dont-touch clock gate, and the top missed setup at
+SS by 25.3 ps and slew on one pin before the repair fixes. Nothing of it
+was merged.
+
+The r26 rows come from ``make signoff`` on a clean checkout of commit
+52b1bab, the 6 to 1 strip with the mended register file and link, with
+SIGNOFF PASS at both levels. The top's setup figure is the sign-off's own,
+where the lockup latches borrow within their limit, and its hold figure is
+shift mode at FF.
