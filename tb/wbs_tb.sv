@@ -1192,6 +1192,30 @@ module wbs_tb;
     wait_intake_idle();
   endtask
 
+  // the same for the flush lines of a channel, which must take exactly FLUSH_CAP of them, as
+  // counted by the flush credit returns of their class
+  task automatic audit_flush_credits(int k);
+    line_addr_t probe;
+    int other = (k + 1) % CHANNELS;
+    close_link(k);
+    cycles(20);
+    for (int i = 0; i < FLUSH_CAP; i++) begin
+      send(PORT_FLUSH, next_addr(k));
+    end
+    probe = next_addr(other);
+    send(PORT_FLUSH, probe);
+    wait_sent(probe, 400, $sformatf("channel %0d took fewer than %0d flush lines", k, FLUSH_CAP));
+    send(PORT_FLUSH, next_addr(k));
+    probe = next_addr(other);
+    send(PORT_FLUSH, probe);
+    cycles(300);
+    if (model.newest(probe) != null && model.newest(probe).sends != 0) begin
+      fail($sformatf("channel %0d took more than %0d flush lines", k, FLUSH_CAP));
+    end
+    credit_mode[k] = CREDIT_CONTINUOUS;
+    wait_intake_idle();
+  endtask
+
   // runs
   task automatic run_workload();
     int unsigned start_count;
@@ -1586,9 +1610,7 @@ module wbs_tb;
     quiesce();
     check_reset_drops_held_line();
     quiesce();
-    if (sweep_reports) begin
-      sweep_report_loss(1'b1);
-    end
+    sweep_report_loss(1'b1, sweep_reports ? SWEEP_EDGES : must_lose_edge(1'b1));
   endtask
 
   // a line waiting in the link's line register for a credit is dropped by a cache reset, and
@@ -1785,12 +1807,42 @@ module wbs_tb;
     quiesce();
     check_hold_after_departure(1'b0);
     quiesce();
+    check_reverted_copy_dropped();
+    quiesce();
     for (int k = 0; k < CHANNELS; k++) begin
       audit_intake_credits(k);
+      audit_flush_credits(k);
     end
     quiesce();
-    if (sweep_reports) begin
-      sweep_report_loss(1'b0);
+    sweep_report_loss(1'b0, sweep_reports ? SWEEP_EDGES : must_lose_edge(1'b0));
+  endtask
+
+  // An issued demand copy waits in the crossing FIFO of a closed link, a reset of its channel
+  // reverts it, and a newer demand copy of its address is sent 0 to 23 cycles after the reset
+  // is asserted. A newer copy whose merge search still finds the old one issued allocates,
+  // and when the clear comes between that search and its commit, the old copy is freed at the
+  // commit and its demand credit returned. The flush credit count that follows sees a credit
+  // returned with the wrong class.
+  task automatic check_reverted_copy_dropped();
+    for (int try_index = 0; try_index < 16 * CHANNELS; try_index++) begin
+      int k = try_index % CHANNELS;
+      int offset = try_index / CHANNELS;
+      line_addr_t addr = next_addr(k);
+      close_link(k);
+      send(PORT_DEMAND, addr);
+      wait_intake_idle();
+      cycles(40);
+      fork
+        channel_reset(k, 4, 0.05 + 0.07 * (try_index % 8));
+        begin
+          @(negedge ch_rst_n[k]);
+          cycles(offset);
+          send(PORT_DEMAND, addr);
+        end
+      join
+      credit_mode[k] = CREDIT_CONTINUOUS;
+      wait_intake_idle();
+      wait_sent(addr, 600, $sformatf("ch%0d, offset %0d, newer copy after the reset", k, offset));
     end
   endtask
 
@@ -1808,13 +1860,33 @@ module wbs_tb;
     latency_requests[k]++;
   endtask
 
-  // one report per reset on every channel, sampled at edge 3 to SWEEP_EDGES after the release
-  // and read back from LATENCY. This measures the window in which reports are lost and checks
-  // nothing, so it runs only with +sweep_reports.
-  task automatic sweep_report_loss(bit cache_domain);
+  // The last ch_clk edge after a release at which a sampled report must be lost, because the
+  // crossing's reset handshake (Specification, section Resets) cannot yet have reached RUN
+  // when the report arrives. Each synchronizer takes at least one period of its clock, and the
+  // cache side takes a report two cycles after its synchronizer, only in RUN. After a channel
+  // reset, hack rises at edge 3, the cache side sees it after more than one cycle, enters
+  // CLEARED at the next edge and DONE four edges later. The channel side sees creq fall after
+  // more than one ch_clk period and drops hack one edge after that. A report sampled at edge e
+  // is taken only if the first cache_clk edge after hack falls is not later than edge e, so
+  // (e - 3) * CH_PERIOD > 6 * cache_period + 2 * CH_PERIOD. After a cache reset, the cache
+  // side leaves reset at its edge 5 (section First cycle after a reset) and enters DONE at edge
+  // 9 at the earliest, and edge e is at most e periods after the release, so
+  // e * CH_PERIOD > 8 * cache_period + 2 * CH_PERIOD.
+  function automatic int must_lose_edge(bit cache_domain);
+    if (cache_domain) begin
+      return int'($floor((8.0 * cache_period + 2.0 * CH_PERIOD) / CH_PERIOD));
+    end
+    return 3 + int'($floor((6.0 * cache_period + 2.0 * CH_PERIOD) / CH_PERIOD));
+  endfunction
+
+  // one report per reset on every channel, sampled at edge 3 to last_edge after the release
+  // and read back from LATENCY. Every report up to must_lose_edge must be lost. The runs sweep
+  // to that edge, and +sweep_reports sweeps to SWEEP_EDGES and prints where reports were lost.
+  task automatic sweep_report_loss(bit cache_domain, int last_edge);
     int first [CHANNELS];
     int latest [CHANNELS];
     int lost [CHANNELS];
+    int must_lose = must_lose_edge(cache_domain);
     for (int k = 0; k < CHANNELS; k++) begin
       reg_write(reg_addr(k, REG_GAIN), 32'h0);
       first[k] = -1;
@@ -1823,7 +1895,7 @@ module wbs_tb;
     end
     cycles(30);
 
-    for (int edge_count = 3; edge_count <= SWEEP_EDGES; edge_count++) begin
+    for (int edge_count = 3; edge_count <= last_edge; edge_count++) begin
       if (cache_domain) begin
         cache_reset(4, 0.1 + 0.037 * edge_count);
       end
@@ -1843,6 +1915,10 @@ module wbs_tb;
         reg_read(reg_addr(k, REG_LATENCY), data, error, waits);
         if (data[15:0] == value) begin
           model.latency_report(k, value);
+          if (edge_count <= must_lose) begin
+            fail($sformatf("ch%0d took a report sampled at ch_clk edge %0d after a %0s reset, before its crossing can run (reports up to edge %0d must be lost)",
+                           k, edge_count, cache_domain ? "cache" : "channel", must_lose));
+          end
         end else begin
           first[k] = first[k] < 0 ? edge_count : first[k];
           latest[k] = edge_count;
@@ -1852,8 +1928,10 @@ module wbs_tb;
     end
 
     for (int k = 0; k < CHANNELS; k++) begin
-      $display("SWEEP %0s reset, ch%0d: %0d of %0d reports lost, between ch_clk edges %0d and %0d after the release",
-               cache_domain ? "cache" : "channel", k, lost[k], SWEEP_EDGES - 2, first[k], latest[k]);
+      if (sweep_reports) begin
+        $display("SWEEP %0s reset, ch%0d: %0d of %0d reports lost, between ch_clk edges %0d and %0d after the release",
+                 cache_domain ? "cache" : "channel", k, lost[k], last_edge - 2, first[k], latest[k]);
+      end
       reg_write(reg_addr(k, REG_GAIN), 32'(GAIN_RESET));
     end
   endtask
