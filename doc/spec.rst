@@ -399,6 +399,12 @@ Crossings
      - both ways
      - one synchronizer each
 
+Every synchronizer is two flip-flops. The cache side takes a read-latency
+report two cycles after the report's toggle has passed its synchronizer, so
+that a toggle moved by a channel reset arrives after the reset is seen, and
+only in RUN while the channel side is not seen in reset. A report that
+arrives outside RUN is dropped.
+
 Each crossing is constrained by ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``, never by a clock group, so that a path that misses
 its synchronizer is still timed.

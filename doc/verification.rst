@@ -279,6 +279,8 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        line to its bank is sent 30 cycles after the release. Once the
        credits return, the held line must never leave, the second must
        leave exactly once, and the same-bank check applies between them.
+       Last, the handshake check of latency reports (below) after cache
+       resets.
    * - ``reset_channel``
      - Nine channel resets, over all four channels, at three fill levels,
        just after a line has left (so its departure may not have been seen),
@@ -292,8 +294,15 @@ counters of every channel. Each has a watchdog of 150 us of simulated time.
        DONE states, with lines to that channel and the next written into the
        FIFO as soon as the cache side runs. Then 16 channel resets asserted 1
        to 4 ``ch_clk`` cycles after a line has left on a single credit, with
-       two lines to the same bank waiting in the descriptors. Last, the
-       intake credits of every channel are counted.
+       two lines to the same bank waiting in the descriptors. Then, on
+       every channel, an issued demand copy waits in the FIFO of a closed
+       link, a channel reset reverts it, and a newer demand copy of its
+       address is sent 0 to 15 cycles after the reset is asserted. Where
+       the FIFO clear falls between the newer copy's merge search and its
+       commit, the old copy is freed at the commit with its demand credit.
+       Then the intake credits and the flush credits of every channel are
+       counted. Last, the handshake check of latency reports (below) after
+       channel resets.
    * - ``reset_apb``
      - Four register resets in mid-traffic, each with a configuration
        write presented while it is asserted. A read at the first edge after
@@ -353,7 +362,30 @@ order in a skid buffer. With the link of channel K closed, ``DESCRIPTORS``
 demand lines to K are sent and then a line to another channel, which must
 leave. One more line to K and another probe follow, and that probe must not
 leave while K stays closed. A lost credit fails the first part, and a
-duplicated one the second.
+duplicated one the second. The flush credits are counted in the same way on
+the flush port, with ``FLUSH_CAP`` flush lines to K. A flush credit returned
+for a demand line, or lost, fails this count.
+
+The handshake check of latency reports rests on the states of the crossing's
+reset handshake in the Specification, section Resets, and not on the
+Interface specification, which gives the handshake no fixed length. Each
+synchronizer there takes more than one period of its clock, and the cache
+side takes a report two cycles after its synchronizer, only in RUN. After a
+channel reset, ``hack`` rises at ``ch_clkK`` edge 3 at the earliest. The cache
+side sees it more than one cycle later, enters CLEARED at the next edge and
+DONE four edges after that. The channel side sees ``creq`` fall more than one
+``ch_clkK`` period later and drops ``hack`` at its next edge. The cache side
+reaches RUN three cycles after it sees ``hack`` at 0, so a report sampled at
+edge ``e`` can be taken only if ``(e - 3)`` ``ch_clkK`` periods exceed six
+``cache_clk`` periods and two ``ch_clkK`` periods. After a cache reset the
+cache side leaves reset at edge 5 (Interface specification, section First
+cycle after a reset), so DONE comes at edge 9 at the earliest, and the bound
+is ``e`` periods against eight ``cache_clk`` periods and two ``ch_clkK``
+periods. At the bench's periods every report sampled at edges 3 to 10 after
+a channel reset, and 3 to 9 after a cache reset, must be lost. The check
+sends one report per reset on every channel at each of these edges and
+fails on any that reaches ``LATENCY``. A cache side that left DONE before
+``hack`` had fallen would take reports from about edge 7.
 
 Figures
 -------
@@ -418,15 +450,18 @@ back to back. Every run with a cache reset prints the latest ``cache_clk``
 edge, counted from the fall of that reset, at which beat 1 of a line
 accepted before it was on a link.
 
-With ``+sweep_reports``, ``reset_channel`` and ``reset_cache`` end with a
-sweep of latency reports. For each edge from 3 to 48 after the release of a
-4-cycle reset (of every channel, or of the cache), each controller sends one
-report sampled at that edge, and ``LATENCY`` is read back 40 ``ch_clk``
-cycles later. The gain is 0 during the sweep, so the reports leave ``RATE``
-alone. The sweep is not part of the bench list.
+With ``+sweep_reports``, ``reset_channel`` and ``reset_cache`` extend their
+handshake check of latency reports to a sweep. For each edge from 3 to 48
+after the release of a 4-cycle reset (of every channel, or of the cache),
+each controller sends one report sampled at that edge, and ``LATENCY`` is
+read back 40 ``ch_clk`` cycles later. The gain is 0 during the sweep, so the
+reports leave ``RATE`` alone. The sweep prints the edges of the lost reports
+and fails only as the handshake check does. It is not part of the bench
+list.
 
-The figures below were measured on the RTL of commit 73fde07 in both
-simulators, which gave the same largest values.
+The figures below were measured by the bench of commit 90dc719 on the RTL
+of commit 73fde07, which that commit leaves unchanged, in both simulators,
+which gave the same largest values.
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +475,10 @@ simulators, which gave the same largest values.
      - every run
    * - wait states of a configuration write after no write
      - 0
-     - ``workload``, ``credits``, ``apb_regs``, ``reset_apb``, ``random``
+     - every run but ``lookup_races``, ``merge_issue`` and ``bank_pending``
    * - the same, one idle cycle after a write
      - 1
-     - ``reset_apb``
+     - ``reset_apb``, ``reset_cache``, ``reset_channel``
    * - the same, back to back after a write
      - 2
      - ``credits``, ``apb_regs``, ``reset_apb``, ``random``
@@ -451,7 +486,7 @@ simulators, which gave the same largest values.
      - 7
      - ``reset_cache``, and ``random`` with seed 3 in Verilator
    * - edge of the last lost report after a channel reset
-     - 12 on channel 0, 11 on the others
+     - 11
      - ``reset_channel`` with ``+sweep_reports``
    * - edge of the last lost report after a cache reset
      - 11 on channels 0 to 2, 10 on channel 3
@@ -631,9 +666,14 @@ mutants drawn, caught and surviving were the same in number, with the top's
 survivor 109 numbered 110. They equal the figures of run r15
 (commit 806e89d, 34 descriptors) and of the earlier runs, and the
 mutants drawn and their verdicts are those of the same checks on commit
-cacea8a, before the departure tries were added. Lines and branches count
-every module once. The partition's figures are those of ``u_channel0`` in
-the top-level bench.
+cacea8a, before the departure tries were added. The function checks of both
+levels (design, bench, coverage and mutants) on commit 90dc719, which adds
+the reverted-copy tries, the flush credit count and the handshake check of
+latency reports, gave the figures of run r26 again, except that the
+partition's survivor 106 is now caught (by ``reset_cache``), so that 19 of
+its 20 control mutants are caught. Lines and branches count every module
+once. The partition's figures are those of ``u_channel0`` in the top-level
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +697,7 @@ the top-level bench.
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught, 1 proved equivalent, 2 set aside
-     - 18 of 20 caught
+     - 18 of 20 caught, 19 of 20 on commit 90dc719
      - 14 of 20
 
 The one uncovered branch is a status read that finds the previous snapshot
@@ -688,10 +728,11 @@ still crossing (``wbs_regfile``).
        3 cycles to an issue to another bank came in ``random`` with seed 3,
        whose draws differ between the simulators. No legal input
        shortens the handshake, so no test of the specified behaviour kills
-       this mutant. A copy of the RTL with this fault and the changes of
-       survivors 93 and 106 below fails ``reset_channel`` in both simulators
-       (``line ... starts 5.000 ns after the last line to it``), where the
-       stale end came 2 cycles after the issue to its bank.
+       this mutant. A copy of the RTL with this fault, with DONE left three
+       cycles after it is entered, and with CLEARED left after one cycle,
+       fails ``reset_channel`` in both simulators (``line ... starts 5.000
+       ns after the last line to it``), where the stale end came 2 cycles
+       after the issue to its bank.
    * - ``wbs_rate_ctrl``: ``take_valid`` stuck at 1 (top, survivor 109,
        numbered 110 in run r26)
      - The first visit after a cache reset writes channel 0 one cycle early
@@ -724,33 +765,29 @@ still crossing (``wbs_regfile``).
        every run in Verilator, and fails ``random`` with seeds 2 and 3 only
        in the four-state simulator, where the random draws fall in another
        order. The figures above were not run again with this test.
-   * - ``wbs_fifo_reset``: DONE not restarted by ``hack`` still high
+   * - ``wbs_fifo_reset``: ``hack`` seen high taken as low in the choice
+       of DONE's next state, while the cycle count still restarts on it
        (partition, survivor 93)
-     - DONE ends three cycles after it is entered, where the RTL waits for
-       three cycles of ``hack`` at 0, so the crossing runs sooner by the
-       time that ``hack`` takes to fall and cross back after ``creq`` has
-       fallen. The channel side still reads only after it has seen ``creq``
-       low and has cleared its pointers before that, so no pointer is used
-       early, and the Interface specification gives the handshake no fixed
-       length. The wait guards against the synchronizers of ``hack`` and of
-       the channel reset state resolving a cycle apart. They have the same
-       depth, so an RTL simulation never shows that, and no test of the
-       specified behaviour kills this mutant.
-   * - ``wbs_fifo_reset``: CLEARED left after one cycle instead of four
-       (partition, survivor 106)
-     - ``creq`` falls three cycles sooner. The write pointer is cleared at
-       the edge that enters CLEARED and the read pointer at the edge at which
-       ``hack`` rises, and in simulation each crosses its synchronizer in two
-       edges, ahead of ``creq``, so no run sees a stale pointer. The four
-       cycles guard against a synchronizer taking a Gray pointer in the
-       middle of its jump to 0, which RTL simulation does not model, so no
-       test of the specified behaviour kills this mutant.
+     - DONE counts the cycles in which ``hack`` is seen at 0 and restarts
+       the count while it is seen at 1, and the fault changes only the
+       state. It leaves DONE when the count reaches 2 even if ``hack`` is
+       seen at 1 again in that cycle, where the RTL restarts. In DONE
+       ``creq`` is 0, so ``hack`` cannot rise once it has fallen, and a
+       ``hack`` dropped by a channel reset is seen in the same cycle as the
+       channel's reset state, which takes the cache side to REQ first,
+       because both synchronizers have the same depth. The state therefore
+       never differs in RTL simulation, and no test of the specified
+       behaviour kills this mutant. The check's proof did not end within
+       its time.
 
-Two earlier survivors were answered with tests: the scan clock multiplexer
-(scan mode with ``scan_clk`` held, in ``apb_regs``) and a data bit of the
-lookup snapshot, which the bench had held at 0 because the low word of every
-beat carried a small serial number. The serial number is now multiplied by an
-odd constant and inverted in beat 1.
+Three earlier survivors were answered with tests: the scan clock
+multiplexer (scan mode with ``scan_clk`` held, in ``apb_regs``), a data bit
+of the lookup snapshot, which the bench had held at 0 because the low word of
+every beat carried a small serial number (the serial number is now
+multiplied by an odd constant and inverted in beat 1), and the partition's
+survivor 106 (``wbs_fifo_reset``, CLEARED left after one cycle instead of
+four, so that ``creq`` falls three cycles sooner), which the handshake check
+of latency reports in ``reset_cache`` now catches.
 
 Survivor 109 of the top's control draws in the whole sign-off of run r12
 (``take_valid`` of the rate controller stuck at 1) is the rate controller's
