@@ -666,12 +666,14 @@ mutants drawn, caught and surviving were the same in number, with the top's
 survivor 109 numbered 110. They equal the figures of run r15
 (commit 806e89d, 34 descriptors) and of the earlier runs, and the
 mutants drawn and their verdicts are those of the same checks on commit
-cacea8a, before the departure tries were added. The function checks of both
-levels (design, bench, coverage and mutants) on commit 90dc719, which adds
-the reverted-copy tries, the flush credit count and the handshake check of
-latency reports, gave the figures of run r26 again, except that the
-partition's survivor 106 is now caught (by ``reset_cache``), so that 19 of
-its 20 control mutants are caught. Lines and branches count every module
+cacea8a, before the departure tries were added. Run r27 (commit ce31080)
+ran the bench of commit 90dc719, which adds the reverted-copy tries, the
+flush credit count and the handshake check of latency reports, in both
+levels' whole sign-offs. The bench, its gate-level simulations and coverage
+passed, and the figures were those of run r26, except that the partition's
+survivor 106 is now caught (by ``reset_cache``), so that 19 of its 20
+control mutants are caught. The function checks of both levels on commit
+90dc719 gave the same. Lines and branches count every module
 once. The partition's figures are those of ``u_channel0`` in the top-level
 bench.
 
@@ -697,7 +699,7 @@ bench.
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught, 1 proved equivalent, 2 set aside
-     - 18 of 20 caught, 19 of 20 on commit 90dc719
+     - 18 of 20 caught, 19 of 20 in run r27
      - 14 of 20
 
 The one uncovered branch is a status read that finds the previous snapshot

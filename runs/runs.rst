@@ -48,6 +48,8 @@ r24   wbs_top     whole sign-off      0 (latch)  0            +14.5         0   
 r25   wbs_top     partial sign-off    0 (latch)  0            +16.9         0          0 / n/r   n/r
 r26   wbs_channel whole sign-off      +72.9      0            +8.1          0          0         4,848
 r26   wbs_top     whole sign-off      0 (latch)  0            +16.9         0          0 / 0     11,301
+r27   wbs_channel whole sign-off      +72.9      0            +8.1          0          0         4,848
+r27   wbs_top     whole sign-off      0 (latch)  0            +16.9         0          0 / 0     11,301
 ===== =========== =================== ========== ============ ============= ========== ========= ==============
 
 The whole sign-off's main figures are in ``signoff.csv``, written by the
@@ -136,3 +138,7 @@ The r26 rows come from ``make signoff`` on a clean checkout of commit
 SIGNOFF PASS at both levels. The top's setup figure is the sign-off's own,
 where the lockup latches borrow within their limit, and its hold figure is
 shift mode at FF.
+
+The r27 rows come from ``make signoff`` on a clean checkout of commit
+ce31080, the RTL and layout of r26 with the testbench's newer checks, with
+SIGNOFF PASS at both levels and the same layout figures as r26.
